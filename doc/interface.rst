@@ -1,0 +1,250 @@
+Bariloche-XTC interface
+=======================
+
+This page gives everything that can be seen at the ports and through the
+register ring of ``xtc_top``, and at the ports of the partition ``xtc_part``.
+A testbench should be writable from it and from the arithmetic in the
+specification (:doc:`spec`), without reading the RTL.
+
+Top-level ports
+---------------
+
+All signals are active high unless the name ends in ``_n``. Every data port
+is registered inside the block.
+
+================== ===== ====== ====== ============ ======================================
+Port               Dir   Bits   Edge   Clock        Function
+================== ===== ====== ====== ============ ======================================
+``fft_valid``      in    1      west   ``clk``      a tone is offered
+``fft_data``       in    299    west   ``clk``      the tone (layout below)
+``fft_ready``      out   1      west   ``clk``      the tone is taken at this edge
+``dmp_valid``      out   1      east   ``clk``      cancelled samples are offered
+``dmp_data``       out   256    east   ``clk``      the eight cancelled samples
+``dmp_ready``      in    1      east   ``clk``      the demapper takes them at this edge
+``ring_in_data``   in    8      south  ``ring_clk`` ring byte from the host
+``ring_in_frame``  in    1      south  ``ring_clk`` high on the first byte of a packet
+``ring_out_data``  out   8      south  ``ring_clk`` ring byte back to the host
+``ring_out_frame`` out   1      south  ``ring_clk`` high on the first byte of a packet
+``clk``            in    1      south             core clock, 87.5 MHz
+``ring_clk``       in    1      south             ring clock, 25 MHz, asynchronous
+``rst_n``          in    1      south  async        core reset
+``ring_rst_n``     in    1      south  async        ring reset
+``scan_en``        in    1      south  static       scan shift enable
+``test_mode``      in    1      south  static       test mode (reset synchronizers bypassed)
+``scan_in``        in    10     south  both         scan chain inputs
+``scan_out``       out   10     south  both         scan chain outputs
+================== ===== ====== ====== ============ ======================================
+
+Both handshakes are the usual valid/ready pair. A transfer happens at a rising
+``clk`` edge at which valid and ready are both high. Once ``fft_valid`` is
+high it stays high, with ``fft_data`` unchanged, until the transfer. The
+block keeps ``dmp_valid`` and ``dmp_data`` stable in the same way. Both
+``fft_ready`` and ``dmp_valid`` are register outputs, and no combinational
+path runs from an input port to an output port.
+
+Scan chains 0 and 1 belong to the top level (``clk`` and ``ring_clk``
+registers), and chains ``2p+2`` and ``2p+3`` to partition ``u_partp`` (its
+``clk`` and ``ring_clk`` registers). In the RTL the scan outputs are tied low.
+The chains are stitched in the layout.
+
+Data layouts
+------------
+
+``fft_data``, from bit 0 up:
+
+============ ============ ==============================================
+Bits         Field        Meaning
+============ ============ ==============================================
+32L+31:32L   sample L     line L's equalized sample, ``{I[15:0], Q[15:0]}``
+256+4L+3:    ``b`` L      line L's constellation size in bits, 0 to 15
+256+4L
+297:288      tone         tone index, 0 to 1023
+298          sync         the tone belongs to a sync symbol
+============ ============ ==============================================
+
+``dmp_data`` bits 32L+31 to 32L hold line L's cancelled sample, ``{I, Q}``
+like the input. I and Q are two's complement with 13 fractional bits
+(so 8192 is 1.0).
+
+Partition ports
+---------------
+
+================================= ===== ====== ============================================
+Port                              Dir   Bits   Function
+================================= ===== ====== ============================================
+``clk``, ``ring_clk``             in    1 each clocks
+``rst_n``, ``ring_rst_n``         in    1 each resets, already synchronized by the top
+``part_id``                       in    2      partition number ``p``, tied at the top
+``bc_valid``                      in    1      the broadcast carries a tone
+``bc_frame``                      in    1      frame start
+``bc_data``                       in    299    the tone, as ``fft_data``
+``bn_valid``                      in    1      ``bn_data`` carries a normalization
+``bn_data``                       in    14     normalization of the last broadcast tone
+``rt_valid``                      out   1      ``rt_data`` carries a tone's results
+``rt_data``                       out   128    results of the two lanes
+``ring_in_data``, ``ring_in_frame`` in  8, 1   ring hop in
+``ring_out_data``, ``ring_out_frame`` out 8, 1 ring hop out
+``scan_en``, ``test_mode``        in    1 each test controls
+``scan_in``, ``scan_out``         in/out 2     chain 0 ``clk``, chain 1 ``ring_clk``
+================================= ===== ====== ============================================
+
+Partition ``p`` owns lines ``2p`` (lane A) and ``2p+1`` (lane B).
+
+``bn_data`` is ``{E[5:0], m[7:0]}``, the exponent and mantissa of the
+reciprocal of the tone's group power (see the specification,
+*Normalization*). ``bn_valid`` is high for one cycle, exactly five cycles
+after the cycle in which ``bc_valid`` is high for the same tone.
+
+``bc_valid``, ``bc_frame`` and ``bc_data`` come straight from the top's input
+register, so a partition sees a tone in the cycle after the accepting edge.
+``bc_frame`` is high in the cycle after every frame start, together with
+``bc_valid`` when the frame carries a tone.
+
+``rt_data``, from bit 0 up: ``y'`` of lane A (bits 31:0), ``y'`` of lane B
+(63:32), ``e`` of lane A (95:64), ``e`` of lane B (127:96), each ``{I, Q}``.
+``rt_valid`` is high for one cycle, at the same edge in all four partitions.
+
+The register ring
+-----------------
+
+The ring carries packets of eight bytes, one byte per ``ring_clk`` cycle.
+``ring_in_frame`` is high on byte 0 and low on bytes 1 to 7. Between packets
+the frame bit is low and the data bytes are ignored. Packets may follow each
+other with no gap.
+
+===== ==================================================================
+Byte  Contents
+===== ==================================================================
+0     header: bits 7:6 operation, bits 5:3 node, bits 2:0 zero
+1     address bits 15:8
+2     address bits 7:0
+3     data bits 31:24
+4     data bits 23:16
+5     data bits 15:8
+6     data bits 7:0
+7     status, sent as 0x00 by the host
+===== ==================================================================
+
+============ ========= ==================================================
+Operation    Code      Action of the addressed node
+============ ========= ==================================================
+none         0         passed on unchanged
+write        1         starts a write of the data to the address
+read         2         starts a read of the address
+fetch        3         returns the outcome of the last write or read
+============ ========= ==================================================
+
+Node 0 is the top level. Node ``p+1`` is partition ``p``. Nodes 5 to 7 do
+not exist, so such a packet returns with status 0x00. The packet runs
+through node 0, partitions 0, 1, 3 and 2, and node 0 again, one register
+per node, so every byte leaves ``ring_out_data`` exactly 6 ``ring_clk``
+cycles after it entered ``ring_in_data``. Every node passes bytes that are
+not addressed to it unchanged.
+
+The addressed node rewrites the status byte, and for a fetch the data bytes:
+
+====== ========= ==========================================================
+Status Name      Meaning
+====== ========= ==========================================================
+0x00   none      no node took the packet
+0x01   ok        write or read started; for a fetch, the last access has
+                 finished, and for a read the data bytes hold its result
+0x02   busy      write or read: an earlier access has not finished, and
+                 this one was dropped; fetch: the last access has not
+                 finished, data bytes unchanged
+0x03   error     the core of this node is in reset, or the last access was
+                 ended by a core reset; nothing was started
+0x04   address   fetch only: the last access's address is not in the map,
+                 or it wrote a read-only register or read CONTROL; nothing
+                 was done
+====== ========= ==========================================================
+
+Each node runs one access at a time. A write or read is carried into the
+``clk`` domain by a handshake, waits for a free cycle of its memory or
+register, and finishes some cycles later. A host therefore writes, then
+fetches until the status is not busy; or reads, then fetches until the
+status is ok, and takes the data from bytes 3 to 6. A fetch with no access
+since reset returns ok with data 0. Operations ``none`` and ``fetch`` never
+start an access, so they never return busy for the new packet's sake.
+
+Register map
+------------
+
+Data bits that the table does not name are written as 0 and read as 0.
+
+Node 0 (top level):
+
+=================== ======= ====== ===============================================
+Address             Name    Access Contents
+=================== ======= ====== ===============================================
+0x0000              ID      R      0x5854_4300
+0x0001              CONTROL W      bit 0: 1 starts clearing the four error memories
+0x0002              STATUS  R      bit 0: clearing in progress
+0x2000 to 0x3FFF    ERRORS  R      address bits 12:11 partition ``p``, 10:1 tone,
+                                   0 lane (0 = line ``2p``); data ``{eI, eQ}`` of
+                                   the last sync tone of that index
+=================== ======= ====== ===============================================
+
+Node ``p+1`` (partition ``p``):
+
+=================== ======= ====== ===============================================
+Address             Name    Access Contents
+=================== ======= ====== ===============================================
+0x0000              ID      R      0x5854_4310 + ``p``
+0x0001              CONTROL W      bit 0: 1 starts clearing all coefficients
+0x0002              STATUS  R      bit 0: clearing in progress
+0x0010              STEP_A  R/W    bits 7:0: step ``mu`` of line ``2p``
+0x0011              STEP_B  R/W    bits 7:0: step ``mu`` of line ``2p+1``
+0x0012              PILOT_A R/W    bit 1: I negative, bit 0: Q negative, line ``2p``
+0x0013              PILOT_B R/W    the same for line ``2p+1``
+0x4000 to 0x7FFF    COEF    R/W    address bits 13 lane, 12:3 tone, 2:0 slot
+                                   ``j`` (0 to 6; 7 is not in the map);
+                                   data bits 23:12 ``cI``, 11:0 ``cQ``
+=================== ======= ====== ===============================================
+
+A write to a read-only register or a read of CONTROL is dropped, and its
+fetch returns status 0x04.
+Reads of STEP and PILOT return the values that the core uses for the next
+accepted tone, so after a core reset alone they read 0, and after a ring
+reset alone they keep their values.
+
+Where requests meet
+-------------------
+
+================================= =============================================
+Case                              Outcome
+================================= =============================================
+Tone whose index equals that of   ``fft_ready`` stays low at frame starts until
+a tone accepted in either of the  no such tone is left; the tone is accepted
+two previous frames               later and its latency counts from acceptance
+Tone offered after the index      Not accepted at that frame start; it waits
+check of a frame start            for the next one
+Ring write to a coefficient of a  Applied after that tone's write-back, so the
+line-tone in flight               ring's value stands
+Ring read of a coefficient of a   Returns the word before or after the update
+line-tone in flight               (order free)
+STEP or PILOT write during        Tones accepted before the write packet's
+traffic                           status byte leaves the node keep the old
+                                  value; tones accepted after the fetch returns
+                                  ok use the new value; between the two, the
+                                  change happens at one frame start, so once a
+                                  tone has the new value every later one has it
+Ring read of ERRORS while a sync  Returns the word before or after the write
+tone of that index is written     (order free)
+Ring access during clearing       Carried out in order with the clearing; a
+                                  word not yet cleared may be read as it was
+Tones during clearing             Each word ends either cleared or updated
+                                  (order free); software clears while idle
+Demapper stall                    Tones in flight are stored; ``fft_ready``
+                                  stays low while a further tone could not be
+                                  stored; nothing is dropped
+Core reset alone                  Tones in flight are dropped; steps and pilot
+                                  points become 0; a pending ring access ends
+                                  with status 0x03; packets that reach a node
+                                  while its core is in reset get 0x03
+Ring reset alone                  Ring output goes to 0 with the frame bit low;
+                                  a pending access is dropped from the ring's
+                                  view (its fetch state is cleared) but an
+                                  access already started in the core finishes;
+                                  the datapath runs on unchanged
+================================= =============================================

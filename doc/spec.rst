@@ -1,0 +1,301 @@
+Bariloche-XTC specification
+===========================
+
+Bariloche-XTC is the upstream crosstalk canceller of an 8-port VDSL2
+vectoring chip. The FFT cluster on its west side sends each upstream DMT
+symbol tone by tone, with all eight lines' equalized samples in one transfer.
+For each line and tone the block subtracts the crosstalk of the other seven
+lines, using seven complex coefficients per line and tone, slices the result,
+and adapts the coefficients by normalized LMS. The cancelled samples leave on
+the east side for the demapper. A register ring on its own clock sets the
+steps and pilot points and reaches every coefficient and stored error.
+
+The block is ``xtc_top`` with four identical hardened partitions ``xtc_part``
+(``u_part0`` to ``u_part3``). Partition ``p`` cancels lines ``2p`` and
+``2p+1`` (its lanes A and B). The ports, data layouts and the register ring
+are given in :doc:`interface`.
+
+Normal operation
+----------------
+
+A tone is offered on ``fft_valid``/``fft_data`` and accepted only at a frame
+start. The top's frame counter runs freely from reset and marks every frame
+start, 14 cycles apart, whether or not the frame carries a tone. At the
+accepting edge the tone enters the top's input register. One cycle later it
+reaches every partition's input register over the broadcast bus. Each
+partition reads its two lanes' coefficient words, one 192-bit word per lane,
+from three 2048x64 SRAMs used side by side. Each lane multiplies and
+accumulates the seven other lines' samples with their coefficients, slices
+the result and forms the error. The four partitions return their results at
+the same edge, the top collects them and drives ``dmp_valid``.
+
+In the frame after its tone's, each lane computes the seven coefficient
+updates and writes the word back. The top meanwhile forms the tone's group
+power and sends its reciprocal to the partitions on the normalization bus.
+The errors of a tone that belongs to a sync symbol are also kept in the top's
+error memory, where the ring can read them.
+
+Numbers and arithmetic
+----------------------
+
+All values are two's complement integers. The bit-exact reference model
+(``tb/xtc_model.sv``) follows this section.
+
+========================== ======= ==================================
+Quantity                   Bits    Scale (value of 1 LSB)
+========================== ======= ==================================
+sample ``y``, I and Q      16      2^-13
+coefficient ``c``, I and Q 12      2^-11
+accumulator                32      2^-24
+error ``e``, I and Q       16      2^-13
+scaled error ``g``         16      (see the update)
+step ``mu``                8       unsigned, ``mu``/256
+========================== ======= ==================================
+
+``sat_n(x)`` clamps x into the range of an n-bit signed number.
+``rnd(x, s)`` is ``(x + 2^(s-1)) >>> s`` for s > 0 and x for s = 0, with
+``>>>`` the arithmetic (flooring) shift.
+
+Cancel
+~~~~~~
+
+For victim line ``v`` the seven coefficient slots ``j = 0..6`` belong to the
+other lines in rising order: slot ``j`` is line ``j`` for ``j < v`` and line
+``j + 1`` otherwise. With ``k_j`` that line::
+
+    acc = (y_v << 11) - sum over j of (c_j * y_kj)
+    y'  = sat_16(rnd(acc, 11))
+
+with the complex product ``c * y = (cI yI - cQ yQ) + i (cI yQ + cQ yI)``,
+taken separately for I and Q. ``acc`` fits 32 bits without saturation, so
+the order of the sum does not matter.
+
+Slicer
+~~~~~~
+
+A line's constellation size ``b`` gives ``nI = (b + 1) >> 1`` bits to I and
+``nQ = b >> 1`` to Q (odd sizes are rectangular). For one axis with ``n``
+bits and value ``x``:
+
+* ``n = 0``: ``d = 0``;
+* ``n > 0``: ``q = x >>> (14 - n)``, clamped to ``-2^(n-1) .. 2^(n-1) - 1``,
+  then ``d = (2q + 1) << (13 - n)``.
+
+So the points lie at the odd multiples of ``2^(13-n)`` and the outer ones
+just inside 1.0. On a sync tone (bit 298 set) the decision is the line's
+pilot point instead, whatever ``b`` is: ``dI = -4096`` if PILOT bit 1 is set,
+else ``+4096``, and ``dQ`` likewise from bit 0.
+
+Error
+~~~~~
+
+``e = sat_16(y' - d)`` for each of I and Q. A line with ``b = 0`` on a tone
+that is not a sync tone carries no data there: its decision is 0 and its
+error is forced to 0, so that line-tone's coefficients do not change.
+
+Normalization
+~~~~~~~~~~~~~
+
+The top forms the tone's group power over all eight input samples::
+
+    P = sum over lines of (yI^2 + yQ^2)          (35 bits, unsigned)
+
+With ``E = floor(log2 P)`` (``E = 0`` when ``P = 0``), ``f`` is the 8 bits
+below the leading one, ``(P >> (E - 8)) & 255`` for ``E >= 8`` and
+``(P << (8 - E)) & 255`` otherwise, and the mantissa is
+``m = floor(65535 / (256 + f))``, from 128 to 255. ``bn_data = {E, m}``, so
+``1/P`` is about ``m * 2^-(E + 8)``.
+
+Error scaler
+~~~~~~~~~~~~
+
+Once per line-tone, with the lane's step ``mu`` and the tone's ``m``::
+
+    t  = mu * m                                   (16 bits, unsigned)
+    gI = sat_16(rnd(t * eI, 10)),  gQ likewise
+
+Update
+~~~~~~
+
+With ``s = E - 5`` for ``E >= 5`` and ``s = 0`` otherwise, each slot ``j``::
+
+    p      = g * conj(y_kj) = (gI yI + gQ yQ) + i (gQ yI - gI yQ)
+    c_j'   = sat_12(c_j + rnd(p, s))              (I and Q separately)
+
+``c_j`` is the value that the tone's cancel read, and ``c_j'`` is written
+back. In real terms this is ``c += mu/256 * e * conj(y) / P``.
+
+Steps and pilot points are those in force when the tone was accepted, and
+``m`` and ``E`` are those of the same tone.
+
+Schedule and latency
+--------------------
+
+``NUM_CMUL`` sets the complex multipliers per partition (2 or 4). Each lane
+has ``C = NUM_CMUL / 2`` one-cycle complex multiply-accumulate units, shared
+between cancel and update. A part takes ``L = ceil(7 / C)`` cycles (7 or 4),
+and a frame ``2L`` cycles (14 or 8): the cancel of the frame's tone, then the
+update of the previous frame's tone. The update runs in the frame after its
+tone's even when that frame carries no tone, so every SRAM access of a tone
+falls on a fixed offset of the frame.
+
+With ``NUM_CMUL = 2``, edges counted from the accepting edge 0:
+
+======== =============================== =====================================
+Edge     Where                           What
+======== =============================== =====================================
+0        top input register              tone accepted
+1        partition input register        broadcast crosses the band
+2, 3     SRAMs                           lane A address sampled, then lane B
+3, 4     SRAM output registers           coefficient words registered
+4, 5     lane operand registers          words moved to the lanes
+5-11,    lanes                           seven multiply-accumulates each
+6-12
+13       slicer                          decisions and errors
+14       return register                 partition pins
+15       collector                       band, east end
+16       output register                 ``dmp_valid`` high
+17       demapper                        samples taken
+======== =============================== =====================================
+
+The latency, from the accepting edge to the edge at which the demapper takes
+the samples, is 17 cycles (14 with ``NUM_CMUL = 4``), against the limit of
+23. The update of lane A runs at edges 26 to 32 and its word is written at
+edge 34, lane B's at 35, which are offsets 6 and 7 of the frame two after the
+tone's. The reads are at offsets 2 and 3. The other offsets are free for the
+ring and for clearing.
+
+A tone whose index equals that of a tone accepted at one of the two previous
+frame starts would read its words before they are written back, so it is
+held at the port. The check uses a registered copy of the waiting transfer
+(valid and index), taken two cycles before the frame start. ``fft_ready``
+goes high for the cycle before a frame start only if that copy holds a valid
+tone whose index passed the check, and the output buffer has room for it.
+A tone that is offered later waits for the next frame start.
+
+With the demapper always ready a partition finishes a line-tone every 7
+cycles, so a symbol of 1,024 tones takes 14,336 cycles against the 21,875
+cycles of a symbol at 4,000 symbols a second.
+
+Output buffer
+~~~~~~~~~~~~~
+
+The output buffer holds four tones, the output register included. A tone is
+accepted only if the tones in flight plus those stored are fewer than four,
+so a demapper stall of any length drops nothing.
+
+Memories
+--------
+
+======================== ================================= ===== ===================
+Memory                   Macro                             Count Word
+======================== ================================= ===== ===================
+coefficients             RM_IHPSG13_1P_2048x64_c2_bm_bist  3 per one line-tone
+                                                           part  (192 bits)
+sync errors              RM_IHPSG13_1P_1024x64_c2_bm_bist  4     two lines' errors
+======================== ================================= ===== ===================
+
+The coefficient address is ``{lane, tone}``. Slot ``j`` occupies word bits
+``24j+23 : 24j`` as ``{cI, cQ}``. Bits 191 to 168 are never written (bit
+mask low). A ring write of one slot writes only its 24 bits. The error
+memory of partition ``p`` holds, at address ``tone``, line ``2p``'s error
+``{eI, eQ}`` in bits 31:0 and line ``2p+1``'s in bits 63:32, written for
+every tone of a sync symbol.
+
+Both SRAMs read in one cycle: the address is sampled at an edge and the data
+is registered at the next, with no logic between the SRAM and that register
+(read access 9.0 ns and 7.3 ns at the slow corner, of 11.43 ns). Every SRAM
+pin is driven from a register. Each SRAM sits behind a wrapper
+(``xtc_sram_2048x64``, ``xtc_sram_1024x64``) that ties the BIST pins off and
+``A_DLY`` high.
+
+Clearing
+~~~~~~~~
+
+The memories hold random values at power-up. A line starts from zero
+coefficients, so a CONTROL write starts clearing a partition's 2048 words
+(bits 167:0) or the top's four error memories. Clearing uses only the free
+offsets of each frame and shows as STATUS bit 0. With no other traffic a
+partition's clearing ends within 7,200 cycles of ``clk``.
+
+Clocks
+------
+
+========== ========= ========= ==========================================
+Clock      Period    Mode      Reaches
+========== ========= ========= ==========================================
+``clk``    11.428 ns ``func``  datapath, SRAMs, ring handshakes (core end)
+``ring_clk`` 40 ns   ``func``  ring nodes, ring handshakes (ring end)
+both       50 ns     ``shift`` scan shift at 20 MHz
+========== ========= ========= ==========================================
+
+``clk`` and ``ring_clk`` are asynchronous. Every crossing is a toggle
+handshake: the request toggle crosses through three flops, the acknowledge
+toggle back through three, and the held address and data are registers
+without reset that are loaded before the toggle changes and read only after
+the synchronized toggle has changed.
+
+Both targets of the clock tree are read at the slow corner with the 5%
+derates in: every flop and SRAM clock pin of both levels is reached at most
+5.1 ns after the ``clk`` pin on its late arrival, and the latest late arrival
+lies at most 0.7 ns after the earliest early one across both levels. With
+about 3.3 ns of unshared path below the band centre, that leaves only about
+0.35 ns of nominal spread, so no useful skew is planned.
+
+Resets
+------
+
+``rst_n`` resets the core (``clk``) logic and ``ring_rst_n`` the ring logic.
+Each must be held low for at least 120 ns (three ``ring_clk`` periods), so
+that both two-flop synchronizers of each reset, in its own clock and in the
+other, see it.
+
+The top synchronizes each reset in its own clock with two flops that have no
+asynchronous clear, so the core reset is asserted and released only at a
+``clk`` edge, and the ring reset only at a ``ring_clk`` edge. Every other
+register then clears just after an edge, and the paths from the reset
+registers through the clear pins to the ports and the SRAM pins are timed
+like any other path. ``fft_ready``, ``dmp_valid`` and the SRAM enables
+therefore never change in mid-cycle. The partitions get the synchronized
+resets and leave reset in the same cycle. In ``test_mode`` the synchronizers
+are bypassed.
+
+Each domain also synchronizes the other domain's reset with two flops. The
+end of a handshake is cleared while either reset is seen, and since the
+reset copy has one flop fewer than the toggle it guards, a toggle cleared by
+a reset is never seen as a new request or acknowledge.
+
+A core reset alone drops every tone in flight, clears the output buffer and
+sets the core's steps and pilot points to 0. A ring node that sees the core
+in reset answers every packet with error status, and an access that was
+pending when the reset came fetches as error. A ring reset alone clears the
+ring nodes, drives ``ring_out`` to zero and clears the core end of each
+handshake, so no new access can start. An access already started in the
+core finishes, and the datapath runs on with the steps and pilot points that
+it holds. No port accepts a transfer while the logic behind it is in reset:
+``fft_ready`` is low from the first edge of the core reset until the frame
+counter's first frame start after it.
+
+Scan and test
+-------------
+
+Scan is full, with muxed flops that the flow puts in after the floorplan.
+Each level has one chain per clock (the top: scan chains 0 and 1; each
+partition two more), and no chain ends on a synchronizer's first stage.
+Clock gates are ``sg13g2_slgcp_1`` cells behind ``xtc_clock_gate``, with the
+test enable tied to ``scan_en`` so that they are open during shift. In
+``shift`` mode both clocks run at 20 MHz.
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle with the long side east-west. Two rows of
+partitions sandwich a band of top-level logic that runs the full width. The
+north partitions are placed R0 and the south ones MX, so each partition's
+SRAMs line the die's north or south edge and its pins face the band. The
+FFT link is on the west edge, the demapper link on the east, and clocks,
+resets, the ring and scan on the south edge near the centre. No pin is on
+the north edge.
+
+The sizes are derived in *Floorplan sizes* of :doc:`plan` once the
+partition's cell area is measured.
