@@ -25,8 +25,8 @@ Port               Dir   Bits   Edge   Clock        Function
 ``ring_in_frame``  in    1      south  ``ring_clk`` high on the first byte of a packet
 ``ring_out_data``  out   8      south  ``ring_clk`` ring byte back to the host
 ``ring_out_frame`` out   1      south  ``ring_clk`` high on the first byte of a packet
-``clk``            in    1      south             core clock, 87.5 MHz
-``ring_clk``       in    1      south             ring clock, 25 MHz, asynchronous
+``clk``            in    1      south  (itself)     core clock, 87.5 MHz
+``ring_clk``       in    1      south  (itself)     ring clock, 25 MHz, asynchronous
 ``rst_n``          in    1      south  async        core reset
 ``ring_rst_n``     in    1      south  async        ring reset
 ``scan_en``        in    1      south  static       scan shift enable
@@ -69,24 +69,24 @@ like the input. I and Q are two's complement with 13 fractional bits
 Partition ports
 ---------------
 
-================================= ===== ====== ============================================
-Port                              Dir   Bits   Function
-================================= ===== ====== ============================================
-``clk``, ``ring_clk``             in    1 each clocks
-``rst_n``, ``ring_rst_n``         in    1 each resets, already synchronized by the top
-``part_id``                       in    2      partition number ``p``, tied at the top
-``bc_valid``                      in    1      the broadcast carries a tone
-``bc_frame``                      in    1      frame start
-``bc_data``                       in    299    the tone, as ``fft_data``
-``bn_valid``                      in    1      ``bn_data`` carries a normalization
-``bn_data``                       in    14     normalization of the last broadcast tone
-``rt_valid``                      out   1      ``rt_data`` carries a tone's results
-``rt_data``                       out   128    results of the two lanes
-``ring_in_data``, ``ring_in_frame`` in  8, 1   ring hop in
-``ring_out_data``, ``ring_out_frame`` out 8, 1 ring hop out
-``scan_en``, ``test_mode``        in    1 each test controls
-``scan_in``, ``scan_out``         in/out 2     chain 0 ``clk``, chain 1 ``ring_clk``
-================================= ===== ====== ============================================
+======================================= ====== ====== ============================================
+Port                                    Dir    Bits   Function
+======================================= ====== ====== ============================================
+``clk``, ``ring_clk``                   in     1 each clocks
+``rst_n``, ``ring_rst_n``               in     1 each resets, already synchronized by the top
+``part_id``                             in     2      partition number ``p``, tied at the top
+``bc_valid``                            in     1      the broadcast carries a tone
+``bc_frame``                            in     1      frame start
+``bc_data``                             in     299    the tone, as ``fft_data``
+``bn_valid``                            in     1      ``bn_data`` carries a normalization
+``bn_data``                             in     14     normalization of the last broadcast tone
+``rt_valid``                            out    1      ``rt_data`` carries a tone's results
+``rt_data``                             out    128    results of the two lanes
+``ring_in_data``, ``ring_in_frame``     in     8, 1   ring hop in
+``ring_out_data``, ``ring_out_frame``   out    8, 1   ring hop out
+``scan_en``, ``test_mode``              in     1 each test controls
+``scan_in``, ``scan_out``               in/out 2 each chain 0 ``clk``, chain 1 ``ring_clk``
+======================================= ====== ====== ============================================
 
 Partition ``p`` owns lines ``2p`` (lane A) and ``2p+1`` (lane B).
 
@@ -166,6 +166,10 @@ fetches until the status is not busy; or reads, then fetches until the
 status is ok, and takes the data from bytes 3 to 6. A fetch with no access
 since reset returns ok with data 0. Operations ``none`` and ``fetch`` never
 start an access, so they never return busy for the new packet's sake.
+A fetch that returns ok after a write also returns data 0. The busy check of
+a write or read is made at its header byte, and the reset check at its
+status byte, so a write or read that met a busy node is answered busy even
+if the earlier access ends while the packet passes.
 
 Register map
 ------------
@@ -220,7 +224,9 @@ two previous frames               later and its latency counts from acceptance
 Tone offered after the index      Not accepted at that frame start; it waits
 check of a frame start            for the next one
 Ring write to a coefficient of a  Applied after that tone's write-back, so the
-line-tone in flight               ring's value stands
+line-tone in flight               ring's value stands; a tone accepted after
+                                  the write reads the ring's value
+CONTROL write during clearing     Clearing starts again from the first word
 Ring read of a coefficient of a   Returns the word before or after the update
 line-tone in flight               (order free)
 STEP or PILOT write during        Tones accepted before the write packet's
@@ -247,4 +253,9 @@ Ring reset alone                  Ring output goes to 0 with the frame bit low;
                                   view (its fetch state is cleared) but an
                                   access already started in the core finishes;
                                   the datapath runs on unchanged
+Write or read right after a ring  Status 0x02 while an access started before
+reset                             the reset is still running in the core,
+                                  0x01 once it has finished
+Access that ends as the core      Its fetch returns 0x01 or 0x03 (order free)
+reset starts
 ================================= =============================================

@@ -126,7 +126,9 @@ With ``s = E - 5`` for ``E >= 5`` and ``s = 0`` otherwise, each slot ``j``::
 back. In real terms this is ``c += mu/256 * e * conj(y) / P``.
 
 Steps and pilot points are those in force when the tone was accepted, and
-``m`` and ``E`` are those of the same tone.
+``m`` and ``E`` are those of the same tone. A partition takes its STEP and
+PILOT values with the tone into its input register, one edge after the
+accepting edge.
 
 Schedule and latency
 --------------------
@@ -151,8 +153,10 @@ Edge     Where                           What
 4, 5     lane operand registers          words moved to the lanes
 5-11,    lanes                           seven multiply-accumulates each
 6-12
-13       slicer                          decisions and errors
-14       return register                 partition pins
+12, 13   cancelled-sample register       lane A, then lane B, rounded and
+                                         saturated
+13, 14   return register                 decisions and errors of lane A, then
+                                         lane B; partition pins
 15       collector                       band, east end
 16       output register                 ``dmp_valid`` high
 17       demapper                        samples taken
@@ -165,6 +169,71 @@ edge 34, lane B's at 35, which are offsets 6 and 7 of the frame two after the
 tone's. The reads are at offsets 2 and 3. The other offsets are free for the
 ring and for clearing.
 
+Partition schedule
+~~~~~~~~~~~~~~~~~~
+
+Inside a partition the frame offset of an edge counts from the last frame
+start, so the accepting edge is offset 0 and the partition's input register
+takes the tone at offset 1. A counter in the partition keeps the offset and
+is set to 1 at every edge at which ``bc_frame`` is high. The lanes run a
+frame of their own: lane A multiplies from offset 5 (operands loaded at
+offset 4), lane B one cycle later, each first for the cancel of the frame's
+tone and then for the update of the previous frame's tone. Lane B takes the
+sample operand of lane A one cycle late for the six lines that both lanes
+cancel, so only line ``2p`` is selected for it apart.
+
+A tone's coefficient word lives from its read to its write-back, more than
+two frames, so each lane keeps two words, one for each frame parity, and
+updates them in place. The samples live as long: the input register holds
+them for the cancel, a copy taken at offset 1 of the next frame serves the
+update, and lines 4 to 7 and line ``2p`` are copied once more at offset 6,
+because the update still reads them after the next tone has arrived.
+
+Partition edges, counted from the accepting edge of the tone:
+
+=============================== ================ ================
+Event                           ``NUM_CMUL = 2`` ``NUM_CMUL = 4``
+=============================== ================ ================
+input register, STEP and PILOT  1                1
+normalization register          6                6
+coefficient reads, A and B      2, 3             2, 3
+cancel products, lane A         5 to 11          5 to 8
+cancel products, lane B         6 to 12          6 to 9
+cancelled sample, A and B       12, 13           9, 10
+return register, A and B        13, 14           10, 11
+``mu * m``, A and B             16, 17           10, 11
+scaled error ``g``, A           17 (I), 18 (Q)   11, 12
+scaled error ``g``, B           19 (I), 20 (Q)   13, 14
+update products, lane A         26 to 32         17 to 20
+update products, lane B         27 to 33         18 to 21
+write-backs, A and B            34, 35           22, 23
+=============================== ================ ================
+
+The coefficient memory takes one access at each edge. The table gives the
+offset of the edge at which the SRAMs sample it:
+
+============ ============================== ==============================
+Offset       ``NUM_CMUL = 2``               ``NUM_CMUL = 4``
+============ ============================== ==============================
+0, 1         ring read, clearing            ring read, clearing
+2, 3         read, lane A then lane B       read, lane A then lane B
+4            ring write, clearing           ring write, clearing
+5            ring read                      ring read
+6, 7         write-back, lane A then B      write-back, lane A then B
+8 to 13      ring read or write, clearing
+============ ============================== ==============================
+
+Offset 4 takes no read, because lane B still takes its first slots from the
+SRAM output register at offsets 5 and 6. Offset 5 takes no write, because
+the write register then holds lane A's word. Ring writes avoid offsets 0 and
+1, since a tone accepted at offset 0 is not yet known to the partition there.
+A ring write of a coefficient waits while a tone of the same index has been
+accepted and not yet written back, so it always lands between two tones of
+that index. A ring access has the cycle before clearing. With no other
+traffic, clearing takes about 3,190 cycles with ``NUM_CMUL = 2`` and 5,460
+with four, and a CONTROL write during clearing starts it again from the
+first word.
+
 A tone whose index equals that of a tone accepted at one of the two previous
 frame starts would read its words before they are written back, so it is
 held at the port. The check uses a registered copy of the waiting transfer
@@ -172,6 +241,14 @@ held at the port. The check uses a registered copy of the waiting transfer
 goes high for the cycle before a frame start only if that copy holds a valid
 tone whose index passed the check, and the output buffer has room for it.
 A tone that is offered later waits for the next frame start.
+
+The frame counter is cleared by the core reset. The first frame start is the
+``FRAME_LEN``-th rising ``clk`` edge after the reset ends (the 14th with
+``NUM_CMUL = 2``), and every ``FRAME_LEN``-th edge after it is another. So
+with a frame start at edge F, the copy is taken at edge F-2, ``fft_ready``
+is loaded at edge F-1 and a tone is accepted at edge F only. ``bc_frame``
+is high in the cycle after every frame start, whether or not a tone was
+accepted.
 
 With the demapper always ready a partition finishes a line-tone every 7
 cycles, so a symbol of 1,024 tones takes 14,336 cycles against the 21,875
@@ -182,7 +259,10 @@ Output buffer
 
 The output buffer holds four tones, the output register included. A tone is
 accepted only if the tones in flight plus those stored are fewer than four,
-so a demapper stall of any length drops nothing.
+so a demapper stall of any length drops nothing. A tone counts from its
+accepting edge until the demapper takes it. The count used for ``fft_ready``
+at edge F-1 is the one before that edge, so with the demapper stalled the
+block accepts exactly four tones and then holds ``fft_ready`` low.
 
 Memories
 --------
@@ -209,6 +289,16 @@ pin is driven from a register. Each SRAM sits behind a wrapper
 (``xtc_sram_2048x64``, ``xtc_sram_1024x64``) that ties the BIST pins off and
 ``A_DLY`` high.
 
+The error memories differ in their data pins. A sync tone's errors are
+written straight from the partitions' return registers, through one gate
+that forces them to zero while clearing, in the cycle after the return
+edge (edge 15 with ``NUM_CMUL = 2``, 12 with four). The ring's read data
+passes an 8-to-1 multiplexer (partition and lane) into the ring node's
+result register. The 7.3 ns read access leaves room for that multiplexer,
+and it saves a 64-bit register at each SRAM. The four error memories share
+one port schedule: a tone write first, then a waiting ring read, then one
+clearing write.
+
 Clearing
 ~~~~~~~~
 
@@ -216,18 +306,20 @@ The memories hold random values at power-up. A line starts from zero
 coefficients, so a CONTROL write starts clearing a partition's 2048 words
 (bits 167:0) or the top's four error memories. Clearing uses only the free
 offsets of each frame and shows as STATUS bit 0. With no other traffic a
-partition's clearing ends within 7,200 cycles of ``clk``.
+partition's clearing ends within 7,200 cycles of ``clk``. The error memories
+take 1,024 writes, and with no other traffic their clearing ends 1,025
+cycles after the CONTROL write reaches the core.
 
 Clocks
 ------
 
-========== ========= ========= ==========================================
-Clock      Period    Mode      Reaches
-========== ========= ========= ==========================================
-``clk``    11.428 ns ``func``  datapath, SRAMs, ring handshakes (core end)
-``ring_clk`` 40 ns   ``func``  ring nodes, ring handshakes (ring end)
-both       50 ns     ``shift`` scan shift at 20 MHz
-========== ========= ========= ==========================================
+============ ========= ========= ==========================================
+Clock        Period    Mode      Reaches
+============ ========= ========= ==========================================
+``clk``      11.428 ns ``func``  datapath, SRAMs, ring handshakes (core end)
+``ring_clk`` 40 ns     ``func``  ring nodes, ring handshakes (ring end)
+both         50 ns     ``shift`` scan shift at 20 MHz
+============ ========= ========= ==========================================
 
 ``clk`` and ``ring_clk`` are asynchronous. Every crossing is a toggle
 handshake: the request toggle crosses through three flops, the acknowledge
@@ -275,6 +367,66 @@ core finishes, and the datapath runs on with the steps and pilot points that
 it holds. No port accepts a transfer while the logic behind it is in reset:
 ``fft_ready`` is low from the first edge of the core reset until the frame
 counter's first frame start after it.
+
+The 120 ns are enough for the handshakes too. After a ring reset the core
+end is cleared within four ``clk`` cycles (46 ns), while the synchronized
+ring reset lasts at least two ``ring_clk`` cycles (80 ns). A core reset lasts
+at least 108 ns between ``clk`` edges, so the ring end's two-flop copy
+catches it at two edges or more.
+
+Ring node and resets
+~~~~~~~~~~~~~~~~~~~~
+
+A node decides a packet at three points. At the header it notes whether the
+packet is a write or read for it and whether an earlier access is still
+outstanding (its request toggle not yet acknowledged). Only a packet that
+finds none outstanding loads the held address and data as the bytes pass.
+At byte 2 the node settles the outcome of a fetch. At the status byte it
+answers a write or read: 0x03 if it sees the core in reset then, 0x02 if an
+access was outstanding at the header, and 0x01 otherwise, flipping the
+request toggle at that edge. So the held registers are loaded at least one
+``ring_clk`` cycle before the toggle changes.
+
+The core end takes a request by copying the held address, data and
+direction into its own registers, which drive the access until it ends.
+We need that copy because a ring reset alone lets the ring end load its
+held registers again while an access started before the reset is still
+running in the core. That access finishes, but its acknowledge is dropped,
+since the core end was cleared in the meantime. A new request waits in the
+core until the old access has finished.
+
+The ring end may need four ``ring_clk`` cycles to see a core reset and clear
+its request toggle, which is longer than the shortest core reset. The core
+end therefore ignores requests for 15 ``clk`` cycles after the core reset
+ends. Otherwise it could take a toggle that the ring end had not yet
+cleared as a new request, and replay the last access.
+
+================================ ==========================================
+Case                             Outcome
+================================ ==========================================
+Ring reset alone, node idle      No access is replayed. The next fetch
+                                 returns 0x01 with data 0.
+Ring reset alone, request not    The core never takes it, because the reset
+yet taken by the core            copy arrives no later than the toggle.
+Ring reset alone, access         The access finishes and is not reported. A
+running in the core              write or read sent after the reset gets
+                                 0x02 until it has finished, and 0x01 after.
+Core reset alone, node idle      No replay and no acknowledge. Packets get
+                                 0x03 while the node sees the reset.
+Core reset alone, access         The fetch returns 0x03. A write that had
+pending                          reached its register or memory before the
+                                 reset may have taken effect.
+Both resets                      Both ends start as after power-up.
+================================ ==========================================
+
+A node sees the core reset two to three ``ring_clk`` cycles after it starts
+and after it ends, so a packet whose deciding byte falls near either edge
+may get either answer. Once the node sees the reset end, a write or read
+gets 0x01 and the core takes it when it has settled, so its fetch returns
+0x02 for a few more cycles. An access that the core finishes within a few
+cycles of a core reset may fetch as 0x01 or as 0x03 (order free). After a
+ring reset the node assumes the core is running and follows its reset state
+within two ``ring_clk`` cycles, well before the first packet's byte 2.
 
 Scan and test
 -------------

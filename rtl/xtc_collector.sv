@@ -1,0 +1,41 @@
+// Gathers the four partition returns of a tone in line order
+module xtc_collector (
+  input  logic           clk,
+  input  logic           rst_n,
+  input  logic           scan_en,
+  input  logic [3:0]     rt_valid,
+  input  logic [511:0]   rt_data,
+  output logic           collect_valid,
+  output logic [255:0]   collect_data
+);
+
+  logic collect_clk;
+
+  xtc_clock_gate u_collect_gate (
+    .clk(clk),
+    .enable(rt_valid[0]),
+    .scan_en(scan_en),
+    .gclk(collect_clk)
+  );
+
+  // cancelled samples of lines 2p and 2p+1
+  always_ff @(posedge collect_clk) begin
+    for (int p = 0; p < 4; p++) begin
+      collect_data[64*p +: 64] <= rt_data[128*p +: 64];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      collect_valid <= 1'b0;
+    end else begin
+      collect_valid <= rt_valid[0];
+    end
+  end
+
+  // partitions return together
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) rt_valid == 4'b0000 || rt_valid == 4'b1111);
+  /* verilator lint_on SYNCASYNCNET */
+
+endmodule
