@@ -606,7 +606,7 @@ module xtc_part
   assign sram_requests = {read_a_request, read_b_request, write_a_request, write_b_request,
                           ring_read_request, ring_write_request, clear_request};
 
-  single_sram_request : assert property (@(posedge clk) disable iff (!rst_n)
+  single_sram_request : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (sram_requests & (sram_requests - 7'd1)) == 7'd0);
 
   // ring accesses in the core

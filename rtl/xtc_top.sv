@@ -102,39 +102,100 @@ module xtc_top
   logic [4*RETURN_WIDTH-1:0] rt_data;
   logic [7:0] hop_data [5];
   logic hop_frame [5];
-  logic [7:0] node_out_data [4];
-  logic node_out_frame [4];
 
-  // Ring order is node 0, then partitions 0, 1, 3 and 2.
-  localparam int RING_SLOT [4] = '{1, 2, 4, 3};
+  // Ring order is node 0, then partitions 0, 1, 3 and 2, so each hop
+  // stays in its own row or crosses the band once.
+  xtc_part u_part0 (
+    .clk(clk),
+    .ring_clk(ring_clk),
+    .rst_n(core_rst_n),
+    .ring_rst_n(ring_reset_n),
+    .part_id(2'd0),
+    .bc_valid(bc_valid),
+    .bc_frame(bc_frame),
+    .bc_data(bc_data),
+    .bn_valid(bn_valid),
+    .bn_data(bn_data),
+    .rt_valid(rt_valid[0]),
+    .rt_data(rt_data[127:0]),
+    .ring_in_data(hop_data[0]),
+    .ring_in_frame(hop_frame[0]),
+    .ring_out_data(hop_data[1]),
+    .ring_out_frame(hop_frame[1]),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in[3:2]),
+    .scan_out(scan_out[3:2])
+  );
 
-  for (genvar p = 0; p < 4; p++) begin : g_part
-    xtc_part u_part (
-      .clk(clk),
-      .ring_clk(ring_clk),
-      .rst_n(core_rst_n),
-      .ring_rst_n(ring_reset_n),
-      .part_id(2'(p)),
-      .bc_valid(bc_valid),
-      .bc_frame(bc_frame),
-      .bc_data(bc_data),
-      .bn_valid(bn_valid),
-      .bn_data(bn_data),
-      .rt_valid(rt_valid[p]),
-      .rt_data(rt_data[RETURN_WIDTH*p +: RETURN_WIDTH]),
-      .ring_in_data(hop_data[RING_SLOT[p]-1]),
-      .ring_in_frame(hop_frame[RING_SLOT[p]-1]),
-      .ring_out_data(node_out_data[p]),
-      .ring_out_frame(node_out_frame[p]),
-      .scan_en(scan_en),
-      .test_mode(test_mode),
-      .scan_in(scan_in[2*p+3:2*p+2]),
-      .scan_out(scan_out[2*p+3:2*p+2])
-    );
+  xtc_part u_part1 (
+    .clk(clk),
+    .ring_clk(ring_clk),
+    .rst_n(core_rst_n),
+    .ring_rst_n(ring_reset_n),
+    .part_id(2'd1),
+    .bc_valid(bc_valid),
+    .bc_frame(bc_frame),
+    .bc_data(bc_data),
+    .bn_valid(bn_valid),
+    .bn_data(bn_data),
+    .rt_valid(rt_valid[1]),
+    .rt_data(rt_data[255:128]),
+    .ring_in_data(hop_data[1]),
+    .ring_in_frame(hop_frame[1]),
+    .ring_out_data(hop_data[2]),
+    .ring_out_frame(hop_frame[2]),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in[5:4]),
+    .scan_out(scan_out[5:4])
+  );
 
-    assign hop_data[RING_SLOT[p]] = node_out_data[p];
-    assign hop_frame[RING_SLOT[p]] = node_out_frame[p];
-  end
+  xtc_part u_part3 (
+    .clk(clk),
+    .ring_clk(ring_clk),
+    .rst_n(core_rst_n),
+    .ring_rst_n(ring_reset_n),
+    .part_id(2'd3),
+    .bc_valid(bc_valid),
+    .bc_frame(bc_frame),
+    .bc_data(bc_data),
+    .bn_valid(bn_valid),
+    .bn_data(bn_data),
+    .rt_valid(rt_valid[3]),
+    .rt_data(rt_data[511:384]),
+    .ring_in_data(hop_data[2]),
+    .ring_in_frame(hop_frame[2]),
+    .ring_out_data(hop_data[3]),
+    .ring_out_frame(hop_frame[3]),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in[9:8]),
+    .scan_out(scan_out[9:8])
+  );
+
+  xtc_part u_part2 (
+    .clk(clk),
+    .ring_clk(ring_clk),
+    .rst_n(core_rst_n),
+    .ring_rst_n(ring_reset_n),
+    .part_id(2'd2),
+    .bc_valid(bc_valid),
+    .bc_frame(bc_frame),
+    .bc_data(bc_data),
+    .bn_valid(bn_valid),
+    .bn_data(bn_data),
+    .rt_valid(rt_valid[2]),
+    .rt_data(rt_data[383:256]),
+    .ring_in_data(hop_data[3]),
+    .ring_in_frame(hop_frame[3]),
+    .ring_out_data(hop_data[4]),
+    .ring_out_frame(hop_frame[4]),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in[7:6]),
+    .scan_out(scan_out[7:6])
+  );
 
   assign scan_out[1:0] = 2'b00;
 
