@@ -289,15 +289,14 @@ pin is driven from a register. Each SRAM sits behind a wrapper
 (``xtc_sram_2048x64``, ``xtc_sram_1024x64``) that ties the BIST pins off and
 ``A_DLY`` high.
 
-The error memories differ in their data pins. A sync tone's errors are
+The error memories differ in their write data pins. A sync tone's errors are
 written straight from the partitions' return registers, through one gate
 that forces them to zero while clearing, in the cycle after the return
-edge (edge 15 with ``NUM_CMUL = 2``, 12 with four). The ring's read data
-passes an 8-to-1 multiplexer (partition and lane) into the ring node's
-result register. The 7.3 ns read access leaves room for that multiplexer,
-and it saves a 64-bit register at each SRAM. The four error memories share
-one port schedule: a tone write first, then a waiting ring read, then one
-clearing write.
+edge (edge 15 with ``NUM_CMUL = 2``, 12 with four). Read data is registered
+at each SRAM's pins, as for the coefficients, and the ring's word is
+selected from those four registers (partition and lane) in the next cycle.
+The four error memories share one port schedule: a tone write first, then
+a waiting ring read, then one clearing write.
 
 Clearing
 ~~~~~~~~

@@ -2,10 +2,12 @@
 // A sync tone's errors are written in the cycle after the partitions load
 // their return registers, straight from those registers. Ring reads and the
 // clearing take the other cycles, the tone writes first, then a ring read,
-// then one clearing write.
+// then one clearing write. Read data is registered at each SRAM's pins and
+// selected for the ring a cycle later.
 module xtc_error_memory (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         tone_write,
   input  logic [9:0]   tone,
   input  logic [255:0] errors,
@@ -25,6 +27,7 @@ module xtc_error_memory (
   logic [9:0] address;
   logic read_waiting;
   logic read_issued;
+  logic read_sampled;
   logic [9:0] clear_address;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -35,6 +38,7 @@ module xtc_error_memory (
       write_zero <= 1'b0;
       read_waiting <= 1'b0;
       read_issued <= 1'b0;
+      read_sampled <= 1'b0;
       read_done <= 1'b0;
       clearing <= 1'b0;
       clear_address <= 10'd0;
@@ -43,7 +47,8 @@ module xtc_error_memory (
       wen <= 1'b0;
       ren <= 1'b0;
       read_issued <= 1'b0;
-      read_done <= read_issued;
+      read_sampled <= read_issued;
+      read_done <= read_sampled;
       if (read_start) begin
         read_waiting <= 1'b1;
       end
@@ -82,6 +87,15 @@ module xtc_error_memory (
 
   // memories
   logic [255:0] dout;
+  logic read_clock;
+  logic [255:0] read_word;
+
+  xtc_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(read_sampled),
+    .scan_en(scan_en),
+    .gclk(read_clock)
+  );
 
   for (genvar p = 0; p < 4; p++) begin : g_sram
     xtc_sram_1024x64 u_sram (
@@ -96,10 +110,15 @@ module xtc_error_memory (
     );
   end
 
+  // read registers at the SRAM pins
+  always_ff @(posedge read_clock) begin
+    read_word <= dout;
+  end
+
   // ring read data
   logic [63:0] word;
 
-  assign word = dout[64*read_address[12:11] +: 64];
+  assign word = read_word[64*read_address[12:11] +: 64];
   assign read_data = read_address[0] ? word[63:32] : word[31:0];
 
 endmodule

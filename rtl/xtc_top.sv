@@ -252,6 +252,7 @@ module xtc_top
   xtc_error_memory u_error_memory (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .tone_write(tone_write),
     .tone(record_tone),
     .errors(errors),
