@@ -1,0 +1,51 @@
+{
+  "top": "xtc_part",
+  "files": [
+    "rtl/xtc_pkg.sv",
+    "rtl/xtc_sync.sv",
+    "rtl/xtc_clock_gate.sv",
+    "rtl/xtc_sram_2048x64.sv",
+    "rtl/xtc_ring_node.sv",
+    "rtl/xtc_cmac.sv",
+    "rtl/xtc_lane.sv",
+    "rtl/xtc_slicer.sv",
+    "rtl/xtc_error_scaler.sv",
+    "rtl/xtc_coef_memory.sv",
+    "rtl/xtc_part.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 11.428, "target_ns": 11.428},
+    {"port": "ring_clk", "period_ns": 40.0, "target_ns": 40.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "xtc_tb",
+    "instance": "dut.u_part0",
+    "files": [
+      "rtl/xtc_reset_sync.sv",
+      "rtl/xtc_sram_1024x64.sv",
+      "rtl/xtc_frame_counter.sv",
+      "rtl/xtc_input_stage.sv",
+      "rtl/xtc_group_power.sv",
+      "rtl/xtc_collector.sv",
+      "rtl/xtc_output_buffer.sv",
+      "rtl/xtc_error_memory.sv",
+      "rtl/xtc_top_registers.sv",
+      "rtl/xtc_top.sv",
+      "tb/xtc_model.sv",
+      "tb/xtc_tb.sv"
+    ],
+    "inc": [],
+    "plusargs": ["+test=workload", "+test=frames", "+test=short", "+test=reset_core", "+test=reset_both",
+                 "+test=reset_ring", "+test=live_regs", "+test=stalls", "+test=ring"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/xtc_model.sv",
+  "macros": ["RM_IHPSG13_1P_2048x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/xtc_part/config.mk", "sdc": ["constraints/xtc_part_func.sdc"]},
+  "goal": {"figure": "bench_latency_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
