@@ -1,0 +1,75 @@
+# Bariloche-XTC top level
+
+export DESIGN_NAME = xtc_top
+export DESIGN_NICKNAME = xtc_top
+export PLATFORM = ihp-sg13g2
+
+export PROJECT_DIR ?= $(realpath $(dir $(DESIGN_CONFIG))/../..)
+export FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
+SRAM = RM_IHPSG13_1P_1024x64_c2_bm_bist
+export PART_MASTER = xtc_part
+
+# Netlist, constraints and the partition's views
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/xtc_top_func.sdc
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef $(PART_VIEWS)/$(PART_MASTER).lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(PART_VIEWS)/$(PART_MASTER)_slow.lib
+export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(PART_VIEWS)/$(PART_MASTER)_fast.lib
+export ADDITIONAL_TYP_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(PART_VIEWS)/$(PART_MASTER)_typ.lib
+export CORNERS = slow fast
+
+# Floorplan
+export SRAM_KEEPOUT = 10
+export TOP_CORE_MARGIN_X = 0.96
+export TOP_CHANNEL = 30
+export TOP_BAND_MIN = 460
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_outline.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_insert.tcl
+export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/top_pins.tcl
+export MAKE_TRACKS = $(FLOW_SCRIPTS)/make_tracks.tcl
+export TRACK_PITCH_X = 0.48
+export TRACK_PITCH_Y = 0.42
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
+export MACRO_PLACE_HALO = 10 10
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/top_tapcell.tcl
+export PIN_ROW_CLEARANCE = 8
+export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
+
+# Scan: the top's own chains 0 and 1; the partitions' chains pass through
+export SCAN_FLOP_MAP = sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 \
+                       sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_IN_PORT = scan_in
+export SCAN_OUT_PORT = scan_out
+export SCAN_CHAIN_CLOCKS = clk ring_clk
+export SCAN_PORT_DOMAINS = rst_n async ring_rst_n async
+export SCAN_BIN_HEIGHT = 15.12
+export SCAN_OUT_BUFFER = sg13g2_buf_2
+export SCAN_ENABLE_BUFFER = sg13g2_buf_4
+export SCAN_ENABLE_FANOUT = 8
+export SCAN_PORT_BUFFER = sg13g2_buf_*
+export SCAN_ENABLE_REPEATERS = sg13g2_buf_* sg13g2_inv_*
+export TIE_CELLS = sg13g2_tielo sg13g2_tiehi
+
+# Placement
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# Clock tree
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export LEVEL_SDC_FILE = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.0
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_global_route.tcl
+export ANTENNA_CELL = sg13g2_antennanp
+export ANTENNA_CELL_PIN = A
+
+# Finishing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
