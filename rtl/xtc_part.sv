@@ -534,7 +534,7 @@ module xtc_part
 
   assign ring_read_request = access_wait && access_coef && !acc_write && ring_read_slot(offset);
   assign ring_write_request = access_wait && access_coef && acc_write && ring_write_slot(offset) && !in_flight;
-  assign clear_request = clear_busy && clear_slot(offset) && !ring_write_request;
+  assign clear_request = clear_busy && clear_slot(offset) && !ring_write_request && !ring_read_request;
 
   logic         cmd_valid;
   logic         cmd_write;
