@@ -1,0 +1,69 @@
+Integration notes
+=================
+
+Bariloche-XTC fills the slot between the FFT cluster on its west side and
+the demapper on its east side. This page lists what the chip top must do
+around the block. The ports and the ring are described in :doc:`interface`.
+
+Placement and pins
+------------------
+
+The block is a 2:1 rectangle with the long side east-west. The FFT link
+(``fft_*``) is on the west edge, the demapper link (``dmp_*``) on the east
+edge, and the clocks, resets, ring and scan pins sit on the south edge near
+its centre. No pin is on the north edge. Signal pins are on the block's own
+routing layers up to TopMetal1, and the supplies are TopMetal2 straps across
+the die.
+
+Clocks
+------
+
+``clk`` must be balanced against the FFT cluster and the demapper. All three
+blocks reach their registers at most 5.1 ns after their clock pin at the
+slow corner with derates, so the chip's tree delivers the same edge to the
+three clock pins. ``ring_clk`` (25 MHz) is asynchronous to ``clk``. In scan
+shift both clocks run at 20 MHz.
+
+Port timing
+-----------
+
+============================= ============================================
+Ports                         Budget outside the block (slow corner)
+============================= ============================================
+``fft_valid``, ``fft_data``   arrive 4.6 ns after the clock edge
+``fft_ready``                 needed 5.7 ns before the next edge
+``dmp_valid``, ``dmp_data``   needed 5.7 ns before the next edge
+``dmp_ready``                 arrives 5.7 ns after the clock edge
+``ring_*``                    20 ns each way on ``ring_clk``
+``scan_in``, ``scan_out``     20 ns each way in scan shift
+============================= ============================================
+
+Budgets count from the mean clock arrival at the block's port registers.
+Every port is registered inside the block, so no path runs from an input
+port to an output port.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` may be asserted and released at any time, but
+each must stay low for at least 120 ns. The block synchronizes both, so they
+need no timing relation to the clocks. While ``rst_n`` is low the block
+accepts no tone, and tones already accepted are dropped. A core reset also
+sets every step and pilot point to 0, so software writes them again after
+it. A ring reset alone leaves the datapath running.
+
+Bring-up
+--------
+
+The SRAMs hold random values at power-up. After reset, software starts
+clearing with a CONTROL write to each partition and to node 0, waits for
+STATUS bit 0 to fall at each, then writes the steps and pilot points. Until
+the clearing has ended the cancelled samples are meaningless.
+
+Test
+----
+
+``test_mode`` bypasses the two reset synchronizers, so the resets come
+straight from the pins. ``scan_en`` selects shift on every scan flop and
+opens every clock gate. There are ten scan chains, one per clock in the top
+and in each partition (see :doc:`interface`).
