@@ -33,9 +33,18 @@ module xtc_collector (
     end
   end
 
+  // checks start at the first reset
+  // The core reset synchronizer has no clear, so after power-up the state is
+  // arbitrary until the reset has been seen at a clock edge.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // partitions return together
-  /* verilator lint_off SYNCASYNCNET */
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) rt_valid == 4'b0000 || rt_valid == 4'b1111);
-  /* verilator lint_on SYNCASYNCNET */
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) rt_valid == 4'b0000 || rt_valid == 4'b1111);
 
 endmodule

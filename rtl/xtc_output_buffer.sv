@@ -119,9 +119,18 @@ module xtc_output_buffer (
     end
   end
 
+  // checks start at the first reset
+  // The core reset synchronizer has no clear, so after power-up the state is
+  // arbitrary until the reset has been seen at a clock edge.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // lossless by admission
-  /* verilator lint_off SYNCASYNCNET */
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && stored == 2'd3 && !from_store));
-  /* verilator lint_on SYNCASYNCNET */
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(push && stored == 2'd3 && !from_store));
 
 endmodule

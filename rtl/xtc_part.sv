@@ -600,13 +600,24 @@ module xtc_part
     .read_word(read_word)
   );
 
+  // checks start at the first reset
+  // The core reset synchronizer has no clear, so after power-up the state is
+  // arbitrary until the reset has been seen at a clock edge.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // one SRAM request per cycle
   logic [6:0] sram_requests;
 
   assign sram_requests = {read_a_request, read_b_request, write_a_request, write_b_request,
                           ring_read_request, ring_write_request, clear_request};
 
-  single_sram_request : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  single_sram_request : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     (sram_requests & (sram_requests - 7'd1)) == 7'd0);
 
   // ring accesses in the core

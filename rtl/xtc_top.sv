@@ -23,9 +23,7 @@ module xtc_top
   output logic                  ring_out_frame,
   input  logic                  scan_en,
   input  logic                  test_mode,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [9:0]            scan_in,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic [9:0]            scan_out
 );
 

@@ -21,9 +21,7 @@ module xtc_top_registers (
   logic acc_req;
   logic acc_write;
   logic [15:0] acc_addr;
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] acc_wdata;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic acc_done;
   logic acc_bad;
   logic [31:0] acc_rdata;
