@@ -23,17 +23,17 @@ First round
      - serious
      - With four multipliers, tones at frames 0 and 8 and an empty frame at 16: the early update's write-back clashed with the next tone's read on the single-port SRAM
      - The frame counter runs freely and marks every frame start; an update always runs in the frame after its tone's, so every access has a fixed frame offset
-     - bench run ``test=gaps`` (back-to-back tones, single empty frames, long gaps, coefficients checked through later outputs); the partition's assertion that the SRAM never gets two requests
+     - bench run ``test=frames`` (back-to-back tones, single empty frames, long gaps, coefficients checked through later outputs); the partition's assertion that the SRAM never gets two requests
    * - R2
      - serious
      - Symbols of one or two tones (5, 6, 5, 6): the repeated tone waited inside the top for its write-back, 30 cycles in all
      - The top holds a repeated index at the port, deciding from a registered copy of the waiting index
-     - bench run ``test=repeat``, latency asserted on every tone, coefficients checked
+     - bench run ``test=short``, latency asserted on every tone, coefficients checked
    * - R3
      - serious
      - A ring reset alone after an odd number of accesses cleared the request toggle, and the core took it as a new write of 0
      - Each reset is synchronized into the other clock; both ends of each handshake clear while either reset is seen; error status while the core is in reset; resets last 120 ns or more
-     - bench runs ``test=core_reset``, ``test=ring_reset``, ``test=both_resets`` (minimum length, every cycle of a transfer, access right after release)
+     - bench runs ``test=reset_core``, ``test=reset_ring``, ``test=reset_both`` (minimum length, every cycle of a transfer, access right after release)
    * - R4
      - serious
      - A sink at 5.1 ns reads 5.36 ns with the late derate, and an SRAM at 4.4 ns against its register at 5.1 ns reads 0.88 ns of skew
@@ -53,22 +53,22 @@ First round
      - minor
      - With one multiplier a lane no cycle was left to form ``a * e``, and the next tone's normalization overwrote the one the update used
      - A shared error scaler per partition, and each tone's normalization kept with it until its update
-     - the model's bit-exact check on every sample of the workload run
+     - the model's bit-exact check on every sample of every run, bench run ``test=workload`` at full rate
    * - R8
      - minor
      - The latency table ended at the output register, one edge before the demapper takes the samples
      - Latency counts to the edge at which the demapper takes the samples (17)
-     - bench latency measurement, ``FIGURE latency_cycles``
+     - bench latency measurement on every tone, ``FIGURE latency_cycles`` of bench run ``test=workload``
    * - R9
      - minor
      - A mid-cycle core reset cut an SRAM write and dropped ``dmp_valid`` mid-cycle
      - The core reset is asserted only at a ``clk`` edge, so SRAM controls and port flops change just after an edge
-     - bench run ``test=core_reset``: every coefficient checked afterwards, port signals checked against clock edges
+     - bench run ``test=reset_core``: every coefficient checked afterwards, port signals checked against clock edges
    * - R10
      - minor
      - A step written at a frame boundary was used by the update of a tone accepted before it
      - Each lane captures step and pilot point at acceptance, with the tone
-     - bench run ``test=steps``, tone by tone
+     - bench run ``test=live_regs``, tone by tone
    * - R11
      - minor
      - The plan's 52% and sign-off's utilisation_pct (SRAMs included, about 80%) differ
@@ -96,19 +96,19 @@ Second round
      - serious
      - ``rst_n`` falls 3 ns before an edge while a tone is offered: an asynchronous clear would take the input stage into reset while ``fft_ready`` is still high, and cut SRAM controls mid-cycle
      - The core reset is synchronized on assertion as well as release, so every register clears just after an edge and the paths from the reset registers are timed
-     - bench run ``test=core_reset``, case with ``rst_n`` falling 3 ns before an edge
+     - bench runs ``test=reset_core`` and ``test=reset_both``, case with ``rst_n`` falling 3 ns before an edge
    * - S2
      - serious
      - A ring reset after an odd number of accesses clears the request toggle; with equal synchronizers the core can see the toggle before the reset and replay the last write
      - The toggles cross through three flops and the reset copy through two, so the reset is always seen first; it blocks new requests only
-     - bench run ``test=ring_reset``, case with an odd number of accesses ending in a coefficient write
+     - bench run ``test=reset_ring``, case with an odd number of accesses ending in a coefficient write
    * - S3
      - serious
      - Tone 5 is accepted, the port idles, and tone 5 is offered again just before the next frame start: accepted unchecked, its update is lost
      - ``fft_ready`` rises only when the registered copy holds a valid tone that passed the check; a later tone waits for the next frame start
-     - bench run ``test=repeat``, case with the tone offered just before a frame start
+     - bench run ``test=short``, case with the tone offered just before a frame start
    * - S4
      - minor
      - After a core reset alone, the steps and pilot points in force were not defined, and ring reads could differ from what the core used
      - A core reset sets the core's steps and pilot points to 0, and ring reads return the core's copies
-     - bench run ``test=steps``, reads and datapath after each reset alone
+     - bench runs ``test=reset_core`` (reads of 0 and tones checked after a core reset alone) and ``test=reset_ring`` (values kept after a ring reset alone)

@@ -175,6 +175,8 @@ module xtc_tb;
   realtime ring_reset_end = -1.0e9;
   realtime ring_reset_start = 1.0e12;
   packet_t receiving;
+  event ring_start;
+  bit [7:0] ring_start_byte;
   int receive_index = 0;
   longint receive_edge = 0;
 
@@ -199,6 +201,7 @@ module xtc_tb;
   // Tests
 
   int busy_count = 0;
+  int busy_fetch_count = 0;
 
   // Bench procedures
   class bench;
@@ -578,6 +581,7 @@ module xtc_tb;
       int sent_i [LINES];
       int sent_q [LINES];
       bit wild = ($urandom_range(9) == 0);
+      int quiet = ($urandom_range(15) == 0) ? int'($urandom_range(3)) : -1;
       for (int line = 0; line < LINES; line++) begin
         int pick = $urandom_range(15);
         t.b[line] = (pick == 0) ? 0 : $urandom_range(15, 1);
@@ -600,6 +604,12 @@ module xtc_tb;
         if (wild) begin
           value_i = random_between(-32768, 32767);
           value_q = random_between(-32768, 32767);
+        end
+
+        // Quiet tones, down to all zeros, reach group powers under 32 (no update shift)
+        if (quiet >= 0) begin
+          value_i = random_between(1 - (1 << quiet), (1 << quiet) - 1);
+          value_q = random_between(1 - (1 << quiet), (1 << quiet) - 1);
         end
         t.y[victim].i = 16'(sat(value_i, 16));
         t.y[victim].q = 16'(sat(value_q, 16));
@@ -647,10 +657,17 @@ module xtc_tb;
     // driven. With at_once and an idle driver, byte 0 goes out between edges,
     // so the next ring_clk edge takes it.
     task ring_send(packet_t packet, output longint entry_edge, input bit at_once = 1'b0);
-      int ticket = ring_tickets++;
-      if (at_once && ring_byte < 0 && ring_queue.size() == 0 && $realtime != ring_edge_time) begin
-        ring_in_frame <= 1'b1;
-        ring_in_data <= packet[0];
+      int ticket;
+
+      // A call in the time step of a ring_clk edge (a reset that ends on one)
+      // can run before the clock has counted that edge and race the driver,
+      // so step 1 ns past the edge first.
+      if (at_once && ($realtime == ring_edge_time || ring_time(ring_edges + 1) - $realtime < 0.5))
+        #1.0;
+      ticket = ring_tickets++;
+      if (at_once && ring_byte < 0 && ring_queue.size() == 0) begin
+        ring_start_byte = packet[0];
+        -> ring_start;
         ring_packet = packed_packet(packet);
         ring_byte = 1;
         ring_entries[ticket] = ring_edges + 1;
@@ -1482,6 +1499,15 @@ module xtc_tb;
         end
       end
 
+      // Packets that reach the nodes while the core is in reset
+      if (!with_ring) begin
+        phase("packets that reach the nodes while the core is in reset");
+        pause_traffic();
+        check_packets_in_reset();
+        random_params();
+        traffic_paused = 1'b0;
+      end
+
       // Steps and pilots after a core reset alone
       phase("steps and pilots after a core reset alone");
       pause_traffic();
@@ -1497,11 +1523,169 @@ module xtc_tb;
 
       stop_traffic();
       drain();
+
+      // No write is replayed by a core reset alone
+      if (!with_ring) begin
+        phase("no write is replayed by a core reset alone");
+        for (int round = 0; round < 16; round++)
+          check_no_replay(round);
+        drain();
+      end
+
       read_coefficients(tones, 1'b1);
       read_errors(tones, 1'b1);
       foreach (sweep_tones[index])
         check_coef_word(index % 8, sweep_tones[index]);
       $display("FIGURE latency_cycles %0d", worst_latency);
+    endtask
+
+    // Every write, read and fetch gets 0x03 once the node sees the reset,
+    // and a coefficient write sent then is never carried out.
+    task check_packets_in_reset();
+      packet_t sent[$];
+      longint entries[$];
+      int lines[$];
+      int slots[$];
+      int tone = 940;
+
+      rst_n = 1'b0;
+      repeat (5) @(posedge ring_clk);
+      for (int node = 0; node < 5; node++) begin
+        if (node == 0) begin
+          sent.push_back(make_packet(OP_READ, 0, REG_ID, 0));
+        end else begin
+          int line = 2 * (node - 1) + $urandom_range(1);
+          int slot = $urandom_range(6);
+          int value = coef_data(model.coef[line][tone][slot]) ^ 24'h00_1001;
+          lines.push_back(line);
+          slots.push_back(slot);
+          sent.push_back(make_packet(OP_WRITE, node, coef_address(line, tone, slot), value));
+        end
+        sent.push_back(make_packet(OP_FETCH, node, 0, 32'h3C3C_C3C3));
+      end
+      foreach (sent[index]) begin
+        longint entry;
+        ring_send(sent[index], entry);
+        entries.push_back(entry);
+      end
+      foreach (sent[index]) begin
+        packet_t reply;
+        bit returned;
+        ring_reply(entries[index], reply, returned);
+        if (!returned)
+          fail("packet sent during a core reset did not return");
+        else begin
+          ring_check_reply(sent[index], reply, entries[index]);
+          if (reply[7] != ST_ERROR)
+            fail($sformatf("op %0d to node %0d during a core reset answered %0d", sent[index][0][7:6],
+                           sent[index][0][5:3], reply[7]));
+        end
+      end
+      rst_n = 1'b1;
+
+      repeat (8) @(posedge ring_clk);
+      foreach (lines[index]) begin
+        int value;
+        int status;
+        ring_read((lines[index] >> 1) + 1, coef_address(lines[index], tone, slots[index]), value, status);
+        if (status == ST_OK)
+          check_coef_value(lines[index], tone, slots[index], value, 1'b1, no_words);
+        else
+          fail($sformatf("read after a long core reset fetched %0d", status));
+      end
+    endtask
+
+    // The ring end holds its request toggle for a few ring_clk cycles into a
+    // core reset. A shortest core reset after an odd number of accesses,
+    // ending in a coefficient write that a tone has since updated, must leave
+    // the updated word: the core end does not take the stale toggle.
+    task check_no_replay(int round);
+      int line = round % 8;
+      int node = (line >> 1) + 1;
+      int tone = 980 + round;
+      int slot = round % 7;
+      int value = {8'h00, 12'($urandom), 12'($urandom)};
+      int status;
+      int read_data;
+      cand_t list[$];
+
+      pulse_reset(1'b1, 1'b0);
+      repeat (8) @(posedge ring_clk);
+      write_param(line, 1'b0, $urandom_range(255, 128));
+      write_param(line, 1'b1, $urandom_range(3));
+      ring_write(node, coef_address(line, tone, slot), value, status);
+      get_cands(line, tone, list);
+      foreach (list[index]) begin
+        list[index].c[slot].i = value[23:12];
+        list[index].c[slot].q = value[11:0];
+      end
+      set_cands(line, tone, list);
+
+      @(posedge clk);
+      offer(make_tone(tone, 1'b0));
+      drain();
+      if (coef_data(model.coef[line][tone][slot]) == value)
+        $display("note: tone %0d left slot %0d of line %0d unchanged", tone, slot, line);
+
+      @(posedge ring_clk);
+      #(real'(round) * RING_PERIOD / 16.0 + 0.5);
+      pulse_reset(1'b1, 1'b0);
+      repeat (8) @(posedge ring_clk);
+      ring_read(node, coef_address(line, tone, slot), read_data, status);
+      if (status == ST_OK)
+        check_coef_value(line, tone, slot, read_data, 1'b1, no_words);
+      else
+        fail($sformatf("read after a core reset fetched %0d", status));
+    endtask
+
+    // STATUS shows clearing until about the specified time after the CONTROL
+    // write reaches the core (1,025 cycles for the error memories, 3,190 or
+    // 5,460 for a partition), with a margin for the ring crossing and the
+    // frame phase.
+    task check_clear_time(int node);
+      int expected = (node == 0) ? 1025 : ((frame == 14) ? 3190 : 5460);
+      int margin = (node == 0) ? 40 : 100;
+      packet_t reply;
+      bit returned;
+      longint entry;
+      int status;
+      int value;
+      realtime start;
+      int cycles = 0;
+
+      ring_send(make_packet(OP_WRITE, node, REG_CONTROL, 1), entry);
+      start = ring_time(entry + 7 + hop_of(node));
+      ring_reply(entry, reply, returned);
+      if (!returned || reply[7] != ST_OK) begin
+        fail($sformatf("CONTROL write to node %0d answered %0d", node, reply[7]));
+        return;
+      end
+      ring_settle(node, status, value);
+      if ($realtime < start + real'(expected - 3 * margin) * clk_period)
+        #(start + real'(expected - 3 * margin) * clk_period - $realtime);
+      while (cycles <= expected + margin) begin
+        ring_send(make_packet(OP_READ, node, REG_STATUS, 0), entry);
+        cycles = int'((ring_time(entry + 7 + hop_of(node)) - start) / clk_period);
+        ring_reply(entry, reply, returned);
+        ring_settle(node, status, value);
+        if (status != ST_OK) begin
+          fail($sformatf("STATUS read of node %0d fetched %0d", node, status));
+          return;
+        end
+        if (value[0] !== 1'b1 && cycles < expected - margin)
+          fail($sformatf("node %0d cleared within %0d cycles, expected about %0d", node, cycles, expected));
+        if (value[0] !== 1'b0 && cycles > expected + margin)
+          fail($sformatf("node %0d still clearing after %0d cycles, expected about %0d", node, cycles,
+                         expected));
+        if (value[0] === 1'b0) begin
+          $display("note: node %0d clearing seen done %0d cycles after CONTROL", node, cycles);
+          break;
+        end
+      end
+      if (node == 0)
+        model.clear_errors();
+      else
+        model.clear_coef(node - 1);
     endtask
 
     task check_coef_word(int line, int tone);
@@ -1589,6 +1773,8 @@ module xtc_tb;
 
     task test_live_regs();
       int windows[$];
+      int idle_lines[$];
+      int idle_slots[$];
       power_up();
       clear_all();
       set_crosstalk();
@@ -1614,11 +1800,22 @@ module xtc_tb;
             write_param(line, is_pilot, value);
             expect_read((line >> 1) + 1, (is_pilot ? REG_PILOT : REG_STEP) + (line & 1),
                         is_pilot ? pilot_now[line] : step_now[line]);
+            idle_lines.push_back($urandom_range(7));
+            idle_slots.push_back($urandom_range(6));
+            write_idle_coef(idle_lines[count], 700 + count, idle_slots[count]);
             repeat ($urandom_range(900, 200)) @(posedge clk);
           end
         end
       join
       drain();
+      foreach (idle_lines[index]) begin
+        int value;
+        int status;
+        ring_read((idle_lines[index] >> 1) + 1, coef_address(idle_lines[index], 700 + index, idle_slots[index]),
+                  value, status);
+        if (status == ST_OK)
+          check_coef_value(idle_lines[index], 700 + index, idle_slots[index], value, 1'b1, no_words);
+      end
       foreach (windows[index])
         if (!window_monotonic(windows[index]))
           fail($sformatf("step or pilot write %0d went back to the old value", windows[index]));
@@ -1634,6 +1831,35 @@ module xtc_tb;
                  windows.size(), count_window_tones(windows), counts[1], counts[2], counts[3]);
       end
       $display("FIGURE latency_cycles %0d", worst_latency);
+    endtask
+
+    // A ring write waits only for tones of its own index, so at full rate
+    // with other indices it lands within a frame or two
+    task write_idle_coef(int line, int tone, int slot);
+      int node = (line >> 1) + 1;
+      int value = {8'h00, 12'($urandom), 12'($urandom)};
+      int status;
+      int read_data;
+      bit returned;
+      cand_t list[$];
+      ring_access(OP_WRITE, node, coef_address(line, tone, slot), value, status, read_data, returned);
+      if (status != ST_OK) begin
+        fail($sformatf("coefficient write to idle tone %0d answered %0d", tone, status));
+        return;
+      end
+      for (int attempt = 0; attempt < 4; attempt++) begin
+        ring_access(OP_FETCH, node, 0, 32'hA5C3_5A3C, status, read_data, returned);
+        if (status != ST_BUSY)
+          break;
+      end
+      if (status != ST_OK)
+        fail($sformatf("coefficient write to idle tone %0d during traffic fetched %0d", tone, status));
+      get_cands(line, tone, list);
+      foreach (list[index]) begin
+        list[index].c[slot].i = value[23:12];
+        list[index].c[slot].q = value[11:0];
+      end
+      set_cands(line, tone, list);
     endtask
 
     function int count_window_tones(int windows[$]);
@@ -1710,10 +1936,13 @@ module xtc_tb;
       // Busy node
       phase("busy node");
       check_busy();
+      check_busy_fetch();
 
       // Clearing while the ring reads
       phase("clearing while the ring reads");
       check_clear_race();
+      for (int node = 0; node < 5; node++)
+        check_clear_time(node);
       random_params();
 
       // Ring traffic during tones
@@ -1792,6 +2021,9 @@ module xtc_tb;
       read_errors(tones, 1'b1);
       if (busy_count == 0)
         fail("no write was ever answered busy");
+      if (busy_fetch_count == 0)
+        fail("no fetch was ever answered busy");
+      $display("note: %0d writes and %0d fetches answered busy", busy_count, busy_fetch_count);
       $display("FIGURE latency_cycles %0d", worst_latency);
     endtask
 
@@ -1881,6 +2113,41 @@ module xtc_tb;
         first = second;
       expect_read(node, coef_address(line, tone, slot), first);
       model.coef[line][tone][slot] = first[23:0];
+    endtask
+
+    // A fetch right behind a read usually finds it running, and must then
+    // return busy with its data bytes unchanged
+    task check_busy_fetch();
+      for (int node = 0; node < 5; node++) begin
+        int expected = (node == 0) ? 32'h5854_4300 : 32'h5854_4310 + node - 1;
+        packet_t read_packet = make_packet(OP_READ, node, REG_ID, 0);
+        packet_t fetch_packet = make_packet(OP_FETCH, node, 0, 32'h6996_9669);
+        longint entry_read;
+        longint entry_fetch;
+        packet_t reply;
+        bit returned;
+        int status;
+        int value;
+        ring_send(read_packet, entry_read);
+        ring_send(fetch_packet, entry_fetch);
+        ring_reply(entry_read, reply, returned);
+        if (!returned || reply[7] != ST_OK)
+          fail($sformatf("read of node %0d ID answered %0d", node, reply[7]));
+        ring_reply(entry_fetch, reply, returned);
+        if (!returned) begin
+          fail($sformatf("fetch behind a read of node %0d did not return", node));
+          continue;
+        end
+        ring_check_reply(fetch_packet, reply, entry_fetch);
+        value = {reply[3], reply[4], reply[5], reply[6]};
+        if (reply[7] == ST_BUSY)
+          busy_fetch_count++;
+        else if (reply[7] != ST_OK || value != expected)
+          fail($sformatf("fetch behind a read of node %0d: status %0d data %08h", node, reply[7], value));
+        ring_settle(node, status, value);
+        if (status != ST_OK || value != expected)
+          fail($sformatf("fetch after a read of node %0d ID: status %0d data %08h", node, status, value));
+      end
     endtask
 
     task check_clear_race();
@@ -2041,6 +2308,14 @@ module xtc_tb;
       ring_in_frame <= 1'b0;
       ring_in_data <= 8'($urandom);
     end
+  end
+
+  // Byte 0 of an immediate packet is driven from a module process, because
+  // the two-state simulator does not wake the design's combinational logic
+  // for a port that a class task writes between clock edges.
+  always @(ring_start) begin
+    ring_in_frame <= 1'b1;
+    ring_in_data <= ring_start_byte;
   end
 
   always @(posedge ring_clk) begin
