@@ -1,5 +1,5 @@
 # Place and route of both levels with OpenROAD-flow-scripts and laypnr.
-# Included by the project Makefile; every target works from the project root.
+# Included by the project Makefile after content_stamp; every target works from the project root.
 
 FLOW_HOME ?= /opt/orfs/flow
 PNR_EXE ?= /usr/local/bin/laypnr
@@ -7,99 +7,151 @@ PNR_BUILD ?= build/pnr
 PNR_CORES ?= 8
 PART_NETLIST ?= build/syn/xtc_part/xtc_part.v
 TOP_NETLIST ?= build/syn/xtc_top/xtc_top.v
-PART_SDC ?= constraints/xtc_part_func.sdc
-TOP_SDC ?= constraints/xtc_top_func.sdc
-PART_ABSTRACT_STAGE ?= 3_place
+PART_SDC ?= constraints/xtc_part_flow.sdc
+TOP_SDC ?= constraints/xtc_top_flow.sdc
+PART_ABSTRACT_STAGE ?= 6_final
+PNR_TOOL := $(shell $(PNR_EXE) -version 2>/dev/null)
 
 PROJECT_DIR := $(CURDIR)
 PNR_RESULTS = $(PNR_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
+PART_RESULTS = $(call PNR_RESULTS,xtc_part)
+TOP_RESULTS = $(call PNR_RESULTS,xtc_top)
 
-# Hooks read by each stage; a newer hook restarts its level from that stage
-PART_FLOORPLAN_INPUTS = flow/xtc_part/config.mk $(addprefix flow/scripts/,part_outline.tcl scan_insert.tcl \
-  pins.tcl part_pins.tcl part_macros.tcl tapcell.tcl part_pdn.tcl make_tracks.tcl fastroute.tcl)
-TOP_FLOORPLAN_INPUTS = flow/xtc_top/config.mk $(addprefix flow/scripts/,top_outline.tcl scan_insert.tcl \
-  pins.tcl top_pins.tcl top_macros.tcl tapcell.tcl top_tapcell.tcl top_pdn.tcl make_tracks.tcl fastroute.tcl)
+# Clock trees.  The tree builder trades skew for slack unless -max_skew
+# bounds it, and CTS_ARGS replaces the flow's own flags, so the cluster
+# size that the kit's fanout limit of 8 needs is given again here.
+PART_CTS_ARGS = -sink_clustering_size 8 -max_skew 0.08 -no_inverters
+TOP_CTS_ARGS = -sink_clustering_size 8 -max_skew 0.12 -no_inverters
+
+# Inputs of each stage: hooks, settings and constraints
+PART_SDC_FILES = $(PART_SDC) constraints/xtc_part_common.sdc
+TOP_SDC_FILES = $(TOP_SDC) constraints/xtc_top_common.sdc
+PART_FLOORPLAN_INPUTS = $(PART_NETLIST) $(PART_SDC_FILES) flow/xtc_part/config.mk $(addprefix flow/scripts/, \
+  part_outline.tcl scan_insert.tcl pins.tcl part_pins.tcl part_macros.tcl tapcell.tcl part_pdn.tcl make_tracks.tcl \
+  fastroute.tcl)
+PART_VIEW_FILES = $(PART_RESULTS)/xtc_part.lef $(foreach corner,slow typ fast,$(PART_RESULTS)/xtc_part_$(corner).lib)
+TOP_FLOORPLAN_INPUTS = $(TOP_NETLIST) $(TOP_SDC_FILES) flow/xtc_top/config.mk $(PART_VIEW_FILES) \
+  $(addprefix flow/scripts/,top_rc.tcl top_outline.tcl scan_insert.tcl pins.tcl top_pins.tcl top_macros.tcl tapcell.tcl \
+  top_tapcell.tcl top_pdn.tcl make_tracks.tcl fastroute.tcl)
 PLACE_INPUTS = flow/scripts/scan_stitch.tcl
 CTS_INPUTS = flow/scripts/post_cts.tcl
-ROUTE_INPUTS = $(addprefix flow/scripts/,global_route_layers.tcl top_global_route.tcl boundary_antennas.tcl)
+PART_ROUTE_INPUTS = $(addprefix flow/scripts/,global_route_layers.tcl post_global_route.tcl)
+TOP_ROUTE_INPUTS = $(addprefix flow/scripts/,global_route_layers.tcl top_global_route.tcl boundary_antennas.tcl \
+  post_global_route.tcl)
+PART_FINISH_INPUTS =
+TOP_FINISH_INPUTS = $(PART_RESULTS)/6_final.gds
 
 PART_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(PROJECT_DIR)/$(PNR_BUILD)/xtc_part \
   DESIGN_CONFIG=$(PROJECT_DIR)/flow/xtc_part/config.mk PROJECT_DIR=$(PROJECT_DIR) \
-  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_CORES) \
-  SYNTH_NETLIST_FILES=$(PROJECT_DIR)/$(PART_NETLIST) SDC_FILE=$(PROJECT_DIR)/$(PART_SDC) \
-  -o $(PROJECT_DIR)/$(call PNR_RESULTS,xtc_part)/1_2_yosys.v \
-  -o $(PROJECT_DIR)/$(call PNR_RESULTS,xtc_part)/1_2_yosys.sdc
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_CORES) CTS_ARGS="$(PART_CTS_ARGS)" \
+  SDC_FILE=$(PROJECT_DIR)/$(PART_SDC)
 
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(PROJECT_DIR)/$(PNR_BUILD)/xtc_top \
   DESIGN_CONFIG=$(PROJECT_DIR)/flow/xtc_top/config.mk PROJECT_DIR=$(PROJECT_DIR) \
-  PART_VIEWS=$(PROJECT_DIR)/$(call PNR_RESULTS,xtc_part) \
-  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_CORES) \
-  SYNTH_NETLIST_FILES=$(PROJECT_DIR)/$(TOP_NETLIST) SDC_FILE=$(PROJECT_DIR)/$(TOP_SDC) \
-  -o $(PROJECT_DIR)/$(call PNR_RESULTS,xtc_top)/1_2_yosys.v \
-  -o $(PROJECT_DIR)/$(call PNR_RESULTS,xtc_top)/1_2_yosys.sdc
+  PART_VIEWS=$(PROJECT_DIR)/$(PART_RESULTS) \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_CORES) CTS_ARGS="$(TOP_CTS_ARGS)" \
+  SDC_FILE=$(PROJECT_DIR)/$(TOP_SDC)
 
-# Netlist and constraints into the flow, keeping their times, and the
-# first database of each stage dropped where its hooks have changed.
-define pnr_prepare
-	@mkdir -p $(call PNR_RESULTS,$(1))
-	@cp -p $(2) $(call PNR_RESULTS,$(1))/1_2_yosys.v
-	@cp -p $(3) $(call PNR_RESULTS,$(1))/1_2_yosys.sdc
-	@for stage in "1_synth:$(4)" "3_3_place_gp:$(PLACE_INPUTS)" "4_1_cts:$(CTS_INPUTS)" "5_1_grt:$(ROUTE_INPUTS)"; do \
-	  database=$(call PNR_RESULTS,$(1))/$${stage%%:*}.odb; \
-	  for input in $${stage#*:}; do \
-	    if [ -f $$database ] && [ $$input -nt $$database ]; then \
-	      echo "$$input changed: $(1) restarts at $${stage%%:*}"; rm -f $$database; \
-	    fi; \
-	  done; \
-	done
+# Flow steps of each stage, run without the flow's own date checks
+ORFS_floorplan = do-1_synth do-floorplan
+ORFS_place = do-place
+ORFS_cts = do-cts
+ORFS_route = do-route
+ORFS_finish = do-finish do-gds
+
+# A stage runs again when the contents of its inputs, or of the stage
+# before it, change.  Each stamp holds the hashes of the stamp before it
+# and of the stage's own inputs, and is rewritten only when they differ.
+# $(call pnr_stage,LEVEL,STAGE,PREVIOUS,INPUTS,SETTINGS)
+define pnr_stage
+$(PNR_BUILD)/$(1)/stamps/$(2).sha256: $(if $(3),$(PNR_BUILD)/$(1)/stamps/$(3).sha256) FORCE
+	$$(call content_stamp,$$@,$(if $(3),$(PNR_BUILD)/$(1)/stamps/$(3).sha256) $(4),$(PNR_TOOL) $(5))
+
+$(PNR_BUILD)/$(1)/stamps/$(2).done: $(PNR_BUILD)/$(1)/stamps/$(2).sha256 $(if $(3),$(PNR_BUILD)/$(1)/stamps/$(3).done)
+	@echo "$(1): $(2)"
+	@rm -f $$@
+	$$(call pnr_prepare_$(2),$(1))
+	$$($(if $(filter xtc_part,$(1)),PART,TOP)_ORFS) $$(ORFS_$(2))
+	$$(call pnr_after_$(2),$(1))
+	@touch $$@
 endef
 
-.PHONY: pnr-part-floorplan pnr-part-place pnr-part-cts pnr-part-route pnr-part-abstract
-pnr-part-floorplan pnr-part-place pnr-part-cts pnr-part-route: pnr-part-%:
-	$(call pnr_prepare,xtc_part,$(PART_NETLIST),$(PART_SDC),$(PART_FLOORPLAN_INPUTS))
-	$(PART_ORFS) $*
-	$(call pnr_def,xtc_part,$*)
+# Netlist and constraints into the flow before the floorplan
+define pnr_prepare_floorplan
+	@mkdir -p $(call PNR_RESULTS,$(1))
+	@cp $(if $(filter xtc_part,$(1)),$(PART_NETLIST),$(TOP_NETLIST)) $(call PNR_RESULTS,$(1))/1_2_yosys.v
+	@cp $(if $(filter xtc_part,$(1)),$(PART_SDC),$(TOP_SDC)) $(call PNR_RESULTS,$(1))/1_2_yosys.sdc
+endef
+
+# DEF of the placed and clocked databases, which the open tools and the
+# early sign-off read
+define pnr_after_place
+	DEF_SOURCE=$(call PNR_RESULTS,$(1))/3_place.odb DEF_TARGET=$(call PNR_RESULTS,$(1))/3_place.def \
+	  $(PNR_EXE) -exit -no_init flow/scripts/write_def.tcl > $(PNR_BUILD)/$(1)/write_def.log 2>&1
+endef
+define pnr_after_cts
+	DEF_SOURCE=$(call PNR_RESULTS,$(1))/4_cts.odb DEF_TARGET=$(call PNR_RESULTS,$(1))/4_cts.def \
+	  $(PNR_EXE) -exit -no_init flow/scripts/write_def.tcl > $(PNR_BUILD)/$(1)/write_def.log 2>&1
+endef
+
+$(eval $(call pnr_stage,xtc_part,floorplan,,$(PART_FLOORPLAN_INPUTS)))
+$(eval $(call pnr_stage,xtc_part,place,floorplan,$(PLACE_INPUTS)))
+$(eval $(call pnr_stage,xtc_part,cts,place,$(CTS_INPUTS),$(PART_CTS_ARGS)))
+$(eval $(call pnr_stage,xtc_part,route,cts,$(PART_ROUTE_INPUTS)))
+$(eval $(call pnr_stage,xtc_part,finish,route,$(PART_FINISH_INPUTS)))
+$(eval $(call pnr_stage,xtc_top,floorplan,,$(TOP_FLOORPLAN_INPUTS)))
+$(eval $(call pnr_stage,xtc_top,place,floorplan,$(PLACE_INPUTS)))
+$(eval $(call pnr_stage,xtc_top,cts,place,$(CTS_INPUTS),$(TOP_CTS_ARGS)))
+$(eval $(call pnr_stage,xtc_top,route,cts,$(TOP_ROUTE_INPUTS)))
+$(eval $(call pnr_stage,xtc_top,finish,route,$(TOP_FINISH_INPUTS)))
+
+PNR_STAGES = floorplan place cts route finish
+.PHONY: $(foreach stage,$(PNR_STAGES),pnr-part-$(stage) pnr-top-$(stage)) pnr-part-abstract
+$(foreach stage,$(PNR_STAGES),pnr-part-$(stage)): pnr-part-%: $(PNR_BUILD)/xtc_part/stamps/%.done
+$(foreach stage,$(PNR_STAGES),pnr-top-$(stage)): pnr-top-%: $(PNR_BUILD)/xtc_top/stamps/%.done
+
+# The top's floorplan reads the partition's views, and its GDS takes in the partition's
+$(PNR_BUILD)/xtc_top/stamps/floorplan.sha256: $(PNR_BUILD)/xtc_part/stamps/abstract.done
+$(PNR_BUILD)/xtc_top/stamps/finish.sha256: $(PNR_BUILD)/xtc_part/stamps/finish.done
 
 # The partition's LEF and timing views, one corner a session, from a
 # copy of the stage whose constraints drop the driving cells: those name
-# the slow library and would also be counted into every arc.
+# the slow library and would also be counted into every arc.  The LEF
+# closes each layer in use over the whole die, so its signal pins are
+# then cut out of the obstructions for the top's router.
+STAGE_OF_3_place = place
+STAGE_OF_4_cts = cts
+STAGE_OF_6_final = finish
 PART_VIEWS_STEM = $(firstword $(subst _, ,$(PART_ABSTRACT_STAGE)))_views
-pnr-part-abstract: pnr-part-place
-	cp -p $(call PNR_RESULTS,xtc_part)/$(PART_ABSTRACT_STAGE).odb $(call PNR_RESULTS,xtc_part)/$(PART_VIEWS_STEM).odb
-	grep -v '^set_driving_cell' $(call PNR_RESULTS,xtc_part)/$(PART_ABSTRACT_STAGE).sdc \
-	  > $(call PNR_RESULTS,xtc_part)/$(PART_VIEWS_STEM).sdc
+$(PNR_BUILD)/xtc_part/stamps/abstract.sha256: $(PNR_BUILD)/xtc_part/stamps/$(STAGE_OF_$(PART_ABSTRACT_STAGE)).sha256 FORCE
+	$(call content_stamp,$@,$< flow/scripts/pin_access.py,$(PNR_TOOL) $(PART_ABSTRACT_STAGE))
+
+$(PNR_BUILD)/xtc_part/stamps/abstract.done: $(PNR_BUILD)/xtc_part/stamps/abstract.sha256 \
+  $(PNR_BUILD)/xtc_part/stamps/$(STAGE_OF_$(PART_ABSTRACT_STAGE)).done
+	@rm -f $@
+	cp $(PART_RESULTS)/$(PART_ABSTRACT_STAGE).odb $(PART_RESULTS)/$(PART_VIEWS_STEM).odb
+	grep -v '^set_driving_cell' $(PART_RESULTS)/$(PART_ABSTRACT_STAGE).sdc > $(PART_RESULTS)/$(PART_VIEWS_STEM).sdc
+	if [ -f $(PART_RESULTS)/$(PART_ABSTRACT_STAGE).spef ]; then \
+	  cp $(PART_RESULTS)/$(PART_ABSTRACT_STAGE).spef $(PART_RESULTS)/$(PART_VIEWS_STEM).spef; fi
 	$(PART_ORFS) do-generate_abstract ABSTRACT_SOURCE=$(PART_VIEWS_STEM) CORNERS=slow
 	$(PART_ORFS) do-generate_abstract ABSTRACT_SOURCE=$(PART_VIEWS_STEM) CORNERS=fast
 	$(PART_ORFS) do-generate_abstract ABSTRACT_SOURCE=$(PART_VIEWS_STEM) CORNERS=typ
+	python3 flow/scripts/pin_access.py $(KIT_LEF)/sg13g2_tech.lef $(PART_RESULTS)/xtc_part.lef
+	@touch $@
 
-.PHONY: pnr-top-floorplan pnr-top-place pnr-top-cts pnr-top-route
-pnr-top-floorplan pnr-top-place pnr-top-cts pnr-top-route: pnr-top-%:
-	$(call pnr_prepare,xtc_top,$(TOP_NETLIST),$(TOP_SDC),$(TOP_FLOORPLAN_INPUTS))
-	$(TOP_ORFS) $*
-	$(call pnr_def,xtc_top,$*)
-
-# DEF of a stage's database, which the open tools and the early sign-off read
-STAGE_DATABASE_floorplan = 2_floorplan
-STAGE_DATABASE_place = 3_place
-STAGE_DATABASE_cts = 4_cts
-STAGE_DATABASE_route = 5_route
-define pnr_def
-	DEF_SOURCE=$(call PNR_RESULTS,$(1))/$(STAGE_DATABASE_$(2)).odb \
-	DEF_TARGET=$(call PNR_RESULTS,$(1))/$(STAGE_DATABASE_$(2)).def \
-	  $(PNR_EXE) -exit -no_init flow/scripts/write_def.tcl > $(PNR_BUILD)/$(1)/write_def.log 2>&1
-endef
+pnr-part-abstract: $(PNR_BUILD)/xtc_part/stamps/abstract.done
 
 # Floorplan and scan check of a placed level
 KIT_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 PART_CHECK_LEFS = $(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(KIT_LEF)/RM_IHPSG13_1P_2048x64_c2_bm_bist.lef
 TOP_CHECK_LEFS = $(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(KIT_LEF)/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef \
-  $(call PNR_RESULTS,xtc_part)/xtc_part.lef
+  $(PART_RESULTS)/xtc_part.lef
 .PHONY: check-floorplan-part check-floorplan-top
 check-floorplan-part:
-	@CHECK_LEVEL=xtc_part CHECK_DEF=$(call PNR_RESULTS,xtc_part)/3_place.def CHECK_LEFS="$(PART_CHECK_LEFS)" \
+	@CHECK_LEVEL=xtc_part CHECK_DEF=$(PART_RESULTS)/3_place.def CHECK_LEFS="$(PART_CHECK_LEFS)" \
 	  $(PNR_EXE) -exit -no_init scripts/check_floorplan.tcl 2>&1 | grep -v '^read \|^generated-by'; exit $${PIPESTATUS[0]}
 check-floorplan-top:
-	@CHECK_LEVEL=xtc_top CHECK_DEF=$(call PNR_RESULTS,xtc_top)/3_place.def CHECK_LEFS="$(TOP_CHECK_LEFS)" \
+	@CHECK_LEVEL=xtc_top CHECK_DEF=$(TOP_RESULTS)/3_place.def CHECK_LEFS="$(TOP_CHECK_LEFS)" \
 	  $(PNR_EXE) -exit -no_init scripts/check_floorplan.tcl 2>&1 | grep -v '^read \|^generated-by'; exit $${PIPESTATUS[0]}

@@ -21,7 +21,7 @@ export BOX_LEF_xtc_part = $(PART_VIEWS)/xtc_part.lef
 
 # Synthesis of the partition
 $(SYN)/xtc_part/inputs.sha256: FORCE
-	$(call content_stamp,$@,$(PART_RTL) designs/xtc_part.json constraints/xtc_part_func.sdc tools/synth.tcl tools/synth.mk,$(SYNTH_TOOLS))
+	$(call content_stamp,$@,$(PART_RTL) designs/xtc_part.json constraints/xtc_part_func.sdc constraints/xtc_part_flow.sdc constraints/xtc_part_common.sdc tools/synth.tcl tools/synth.mk,$(SYNTH_TOOLS))
 
 $(PART_NETLIST): $(SYN)/xtc_part/inputs.sha256
 	@printf '%s\n' $(PART_RTL) > $(@D)/files.f
@@ -35,7 +35,7 @@ $(PART_NETLIST): $(SYN)/xtc_part/inputs.sha256
 
 # Synthesis of the top, with the partition as a black box and its views when they exist
 $(SYN)/xtc_top/inputs.sha256: FORCE
-	$(call content_stamp,$@,$(TOP_RTL) design.json constraints/xtc_top_func.sdc tools/synth.tcl tools/synth.mk \
+	$(call content_stamp,$@,$(TOP_RTL) design.json constraints/xtc_top_func.sdc constraints/xtc_top_flow.sdc constraints/xtc_top_common.sdc tools/synth.tcl tools/synth.mk \
 	  $(wildcard $(BOX_LIB_xtc_part) $(BOX_LEF_xtc_part)),$(SYNTH_TOOLS))
 
 $(TOP_NETLIST): $(SYN)/xtc_top/inputs.sha256
