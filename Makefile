@@ -17,8 +17,8 @@ endef
 include tools/synth.mk
 
 # Layout of both levels
-PART_SDC = constraints/xtc_part_func.sdc
-TOP_SDC = constraints/xtc_top_func.sdc
+PART_SDC = constraints/xtc_part_flow.sdc
+TOP_SDC = constraints/xtc_top_flow.sdc
 -include tools/pnr.mk
 
 # Synthesis
@@ -36,6 +36,12 @@ equiv-placed: place-part $(PART_NETLIST)
 .PHONY: bench
 bench:
 	signoff run signoff/xtc_top.toml --only lock,design,bench --out build/so_bench
+
+# Coverage of the RTL by the bench, and the mutants of both levels
+.PHONY: verify
+verify:
+	signoff run signoff/xtc_top.toml --only lock,design,bench,coverage,mutants --out build/so_verify_top
+	signoff run signoff/xtc_part.toml --only mutants --out build/so_verify_part
 
 # Placement and floorplan checks
 .PHONY: place-part place-top floorplan-check
@@ -55,26 +61,57 @@ early-part: place-part
 early-top: $(TOP_NETLIST)
 	signoff run signoff/xtc_top.toml --early $(TOP_NETLIST)
 
-# Landing checks, each step run whatever the others gave
-CI_STEPS = bench place-part equiv-placed early-part early-top floorplan-check
-.PHONY: ci
-ci:
+# $(call run_steps,STEPS) makes each step whatever the others gave, and closes
+# with a count of both kinds
+define run_steps
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+	for step in $(1); do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "== $$step passed"; \
 	  else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+endef
 
-# Full sign-off of both levels, partition first
+# Landing checks
+CI_STEPS = verify place-part equiv-placed early-part early-top floorplan-check
+.PHONY: ci
+ci:
+	$(call run_steps,$(CI_STEPS))
+
+# The project's own checks of the final layout across both levels, each run whatever the others gave
+include tools/checks.mk
+CHECK_STEPS = flat-timing clock-insertion scan-shift four-state four-state-netlist layout-check bus-plan
+.PHONY: checks
+checks:
+	$(call run_steps,$(CHECK_STEPS))
+
+# Both levels from their netlists to GDS, then the full sign-off of the partition and of the
+# top, each run whatever the other gave
 .PHONY: signoff
-signoff: $(PART_NETLIST) $(TOP_NETLIST)
-	$(MAKE) --no-print-directory pnr-part-route pnr-part-abstract
-	$(MAKE) --no-print-directory pnr-top-route
-	signoff run signoff/xtc_part.toml
-	signoff run signoff/xtc_top.toml
+signoff: $(PART_NETLIST)
+	$(MAKE) --no-print-directory pnr-part-abstract
+	$(MAKE) --no-print-directory $(TOP_NETLIST)
+	$(MAKE) --no-print-directory pnr-top-finish
+	@status=0; \
+	signoff run signoff/xtc_part.toml -j $(PNR_CORES) --out build/so_part || status=1; \
+	signoff run signoff/xtc_top.toml -j $(PNR_CORES) --out build/so_top || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
+# Pictures of both routed levels
+IMAGE_WIDTH = 640
+KIT_LEFS = $(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef
+IMAGE_LEFS_xtc_part = $(KIT_LEFS) $(KIT_LEF)/RM_IHPSG13_1P_2048x64_c2_bm_bist.lef
+IMAGE_LEFS_xtc_top = $(KIT_LEFS) $(KIT_LEF)/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef $(PART_RESULTS)/xtc_part.lef
+.PHONY: images
+images: doc/images/xtc_part.png doc/images/xtc_top.png
+doc/images/xtc_part.png: $(PART_RESULTS)/6_final.def scripts/layout_image.tcl
+doc/images/xtc_top.png: $(TOP_RESULTS)/6_final.def scripts/layout_image.tcl
+doc/images/%.png:
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(IMAGE_LEFS_$*)" IMAGE_DEF=$< IMAGE_WIDTH=$(IMAGE_WIDTH) IMAGE_FILE=$@ \
+	  openroad -exit -no_init -no_splash scripts/layout_image.tcl > $(PNR_BUILD)/$*_image.log 2>&1
 
 .PHONY: clean
 clean:

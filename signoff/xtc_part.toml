@@ -31,6 +31,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps in scan flops after the floorplan and stitches the chains after global placement"
 
+# Test mode
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "declared so that every partition has the scan interface of the plan; the top bypasses its reset synchronizers in test mode, and the partition has no reset of its own to bypass (its copies of the other clock's reset act synchronously)"
+
 # Crossings between clk and ring_clk
 [[crossing]]
 scheme = "synchroniser"

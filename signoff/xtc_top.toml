@@ -1,5 +1,7 @@
 include = "signoff/xtc_top.limits.toml"
 design = "design.json"
+# Four partitions make the decks and extraction of the flat top long, so every time-out is doubled
+patience = 2
 
 [vars]
 results = "build/pnr/xtc_top/results/ihp-sg13g2/xtc_top/base"
@@ -16,6 +18,7 @@ name = "xtc_part"
 lef = "$part/xtc_part.lef"
 gds = "$part/6_final.gds"
 lib = { slow = "$part/xtc_part_slow.lib", typical = "$part/xtc_part_typ.lib", fast = "$part/xtc_part_fast.lib" }
+report = "build/so_part/report.json"
 
 [[macro]]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
