@@ -294,6 +294,34 @@ proc is_scan_flop { inst } {
   return [expr { [[$inst getMaster] getName] in [dict values [dict get $config SCAN_FLOP_MAP]] }]
 }
 
+# Clocks and port domains that launch a net, through up to depth gates
+proc launch_domains { net depth } {
+  global config
+  set domains {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [is_scan_flop $inst] } {
+      lappend domains [clock_root $inst]
+    } elseif { $depth > 0 && ![[$inst getMaster] isBlock] } {
+      foreach input [$inst getITerms] {
+        if { [$input isInputSignal] && [$input getNet] ne "NULL" } {
+          lappend domains {*}[launch_domains [$input getNet] [expr { $depth - 1 }]]
+        }
+      }
+    }
+  }
+  set port_domains [dict get $config SCAN_PORT_DOMAINS]
+  foreach bterm [$net getBTerms] {
+    if { [dict exists $port_domains [$bterm getName]] } {
+      lappend domains [dict get $port_domains [$bterm getName]]
+    }
+  }
+  return [lsort -unique $domains]
+}
+
 # Next link of a chain from a net: the scan flop whose scan input it
 # feeds, or the scan output, through any buffers or inverters that repair
 # put in
@@ -366,7 +394,8 @@ foreach clock [dict get $config SCAN_CHAIN_CLOCKS] {
     set net [[$object findITerm Q] getNet]
   }
 
-  # The last flop may not take its data or clear from another domain
+  # The last flop may not take its data or clear from another domain,
+  # directly or through a few gates
   set first_stage 0
   if { $last ne "" } {
     foreach pin {D RESET_B} {
@@ -374,14 +403,8 @@ foreach clock [dict get $config SCAN_CHAIN_CLOCKS] {
       if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
         continue
       }
-      foreach source [[$iterm getNet] getITerms] {
-        if { [$source isOutputSignal] && [is_scan_flop [$source getInst]] && [clock_root [$source getInst]] ne $clock } {
-          set first_stage 1
-        }
-      }
-      foreach bterm [[$iterm getNet] getBTerms] {
-        set domains [dict get $config SCAN_PORT_DOMAINS]
-        if { [dict exists $domains [$bterm getName]] && [dict get $domains [$bterm getName]] ne $clock } {
+      foreach launch [launch_domains [$iterm getNet] 3] {
+        if { $launch ne $clock } {
           set first_stage 1
         }
       }

@@ -5,12 +5,10 @@ foreach lef $::env(IMAGE_LEFS) {
 }
 read_def $::env(IMAGE_DEF)
 
-gui::set_display_controls "Instances/StdCells/*" visible true
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/Metal4" visible true
-gui::set_display_controls "Layers/Metal5" visible true
-gui::set_display_controls "Layers/TopMetal1" visible true
-gui::set_display_controls "Layers/TopMetal2" visible true
-gui::set_display_controls "Nets/Signal" visible false
-gui::set_display_controls "Misc/Instances/Names" visible true
-save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE_FILE)
+# Cells, macros and the upper metal; the lower signal layers and the
+# supply straps of TopMetal2 would hide the rest
+set options {}
+foreach layer {Metal1 Metal2 Metal3 TopMetal2} {
+  lappend options -display_option [list Layers/$layer false]
+}
+save_image -width $::env(IMAGE_WIDTH) {*}$options $::env(IMAGE_FILE)

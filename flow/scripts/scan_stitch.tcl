@@ -37,20 +37,32 @@ foreach clock $::env(SCAN_CHAIN_CLOCKS) {
   }
 }
 
-# A flop whose data or clear comes straight from another domain is the
-# first stage of a synchronizer, and must not end a chain.
-proc launch_domain { net domain_of } {
+# A flop whose data or clear comes from another domain, directly or
+# through a few gates (the inverted reset of a reset copy), is the first
+# stage of a synchronizer and must not end a chain.
+proc launch_domains { net domain_of depth } {
+  set domains {}
   foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] && [dict exists $domain_of [$iterm getInst]] } {
-      return [dict get $domain_of [$iterm getInst]]
+    if { ![$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [dict exists $domain_of $inst] } {
+      lappend domains [dict get $domain_of $inst]
+    } elseif { $depth > 0 && ![[$inst getMaster] isBlock] } {
+      foreach input [$inst getITerms] {
+        if { [$input isInputSignal] && [$input getNet] ne "NULL" } {
+          lappend domains {*}[launch_domains [$input getNet] $domain_of [expr { $depth - 1 }]]
+        }
+      }
     }
   }
   foreach bterm [$net getBTerms] {
     if { [dict exists $::env(SCAN_PORT_DOMAINS) [$bterm getName]] } {
-      return [dict get $::env(SCAN_PORT_DOMAINS) [$bterm getName]]
+      lappend domains [dict get $::env(SCAN_PORT_DOMAINS) [$bterm getName]]
     }
   }
-  return ""
+  return [lsort -unique $domains]
 }
 
 set first_stages {}
@@ -60,9 +72,10 @@ dict for {inst clock} $domain_of {
     if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
       continue
     }
-    set launch [launch_domain [$iterm getNet] $domain_of]
-    if { $launch ne "" && $launch ne $clock } {
-      lappend first_stages $inst
+    foreach launch [launch_domains [$iterm getNet] $domain_of 3] {
+      if { $launch ne $clock } {
+        lappend first_stages $inst
+      }
     }
   }
 }
@@ -85,7 +98,7 @@ proc snake { insts bin sign } {
 }
 
 set bin [expr { round($::env(SCAN_BIN_HEIGHT) * $dbu) }]
-set buffer_master [$db findMaster $::env(SCAN_OUT_BUFFER)]
+set buffer_master [$db findMaster $::env(SCAN_PIN_BUFFER)]
 set chain 0
 foreach clock $::env(SCAN_CHAIN_CLOCKS) {
   set scan_in [$block findBTerm "$::env(SCAN_IN_PORT)\[$chain\]"]
@@ -122,12 +135,20 @@ foreach clock $::env(SCAN_CHAIN_CLOCKS) {
   set last [lindex $order $index]
   set order [concat [lreplace $order $index $index] [list $last]]
 
-  # Scan input to the first flop, each output to the next flop
-  set net [$scan_in getNet]
-  if { $net eq "NULL" } {
-    set net [odb::dbNet_create $block [$scan_in getName]]
-    $scan_in connect $net
+  # Scan input through a buffer at its pin to the first flop, each
+  # output to the next flop
+  set port_net [$scan_in getNet]
+  if { $port_net eq "NULL" } {
+    set port_net [odb::dbNet_create $block [$scan_in getName]]
+    $scan_in connect $port_net
   }
+  set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+  set net [odb::dbNet_create $block "[$scan_in getName]_scan"]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm X] connect $net
+  lassign [bterm_centre $scan_in] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
   foreach inst $order {
     set iterm [$inst findITerm SCD]
     $iterm disconnect

@@ -50,7 +50,7 @@ export SCAN_OUT_PORT = scan_out
 export SCAN_CHAIN_CLOCKS = clk ring_clk
 export SCAN_PORT_DOMAINS = rst_n clk ring_rst_n ring_clk
 export SCAN_BIN_HEIGHT = 15.12
-export SCAN_OUT_BUFFER = sg13g2_buf_2
+export SCAN_PIN_BUFFER = sg13g2_buf_2
 export SCAN_ENABLE_BUFFER = sg13g2_buf_4
 export SCAN_ENABLE_FANOUT = 8
 export SCAN_PORT_BUFFER = sg13g2_buf_*
@@ -70,6 +70,10 @@ export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
 
 # Routing
+# Extraction after routing reads some loads a few percent above the global
+# route's estimate, so repair keeps 10% below each capacitance limit.
+export CAP_MARGIN = 10
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_layers.tcl
 
 # Finishing

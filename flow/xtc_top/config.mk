@@ -12,11 +12,14 @@ export PART_MASTER = xtc_part
 # Netlist, constraints and the partition's views
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/xtc_top_func.sdc
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef $(PART_VIEWS)/$(PART_MASTER).lef
-export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds $(PART_VIEWS)/6_final.gds
 export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(PART_VIEWS)/$(PART_MASTER)_slow.lib
 export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(PART_VIEWS)/$(PART_MASTER)_fast.lib
 export ADDITIONAL_TYP_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(PART_VIEWS)/$(PART_MASTER)_typ.lib
 export CORNERS = slow fast
+
+# Wire parasitics of the estimates
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/top_rc.tcl
 
 # Floorplan
 export SRAM_KEEPOUT = 10
@@ -47,7 +50,7 @@ export SCAN_OUT_PORT = scan_out
 export SCAN_CHAIN_CLOCKS = clk ring_clk
 export SCAN_PORT_DOMAINS = rst_n async ring_rst_n async
 export SCAN_BIN_HEIGHT = 15.12
-export SCAN_OUT_BUFFER = sg13g2_buf_2
+export SCAN_PIN_BUFFER = sg13g2_buf_2
 export SCAN_ENABLE_BUFFER = sg13g2_buf_4
 export SCAN_ENABLE_FANOUT = 8
 export SCAN_PORT_BUFFER = sg13g2_buf_*
@@ -67,6 +70,10 @@ export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
 
 # Routing
+# Extraction after routing reads long band wires up to 15% above the
+# global route's estimate, so repair keeps 20% below each capacitance limit.
+export CAP_MARGIN = 20
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_global_route.tcl
 export ANTENNA_CELL = sg13g2_antennanp
 export ANTENNA_CELL_PIN = A

@@ -1,0 +1,9 @@
+# Design rules again after timing repair
+
+# Timing repair at global route leaves some of its new buffers driving
+# loads just under their capacitance limits, which extraction can then
+# put over.  Repair runs once more with the margin, on the global routes.
+global_route -start_incremental
+repair_design -cap_margin $::env(CAP_MARGIN)
+detailed_placement
+global_route -end_incremental
