@@ -195,3 +195,27 @@ the band. The FFT pins are spread over the west edge of the band, the
 demapper pins over the east edge, and the clock, resets, ring and scan pins
 lie in the south end of the channel between the south partitions, where the
 clock climbs into the band.
+
+Bus plan
+--------
+
+Every long bus runs in the band between the two rows of partitions, and no
+bus crosses a partition. The broadcast leaves the top's input register at
+the west edge and fans out to the 1,204 input pins of the four partitions;
+the returns run from the partitions' pins to the collector at the east end;
+the ring hops from node 0 through partitions 0, 1, 3 and 2 and back. The
+plan gave the buses Metal3 and Metal5 in the band, Metal5 over the band
+SRAMs and TopMetal1 to cross the band. The router also took Metal4 for the
+short vertical drops to the partition pins, as the table shows.
+
+No bus needed a station: the tightest, the broadcast, keeps about 3 ns of
+setup slack in flat timing, so the 17-cycle latency keeps its 6 spare
+cycles. The repeaters are the buffers that placement and repair put on each
+net, roughly one per partition pin for the broadcast. Each partition's
+abstract has exactly the pins of its RTL, so no partition carries a
+feedthrough, and the four placements use the same pin order.
+
+The table is written from the routed top and from the flat timing across
+both levels (``make bus-plan``), so it always matches the routed database.
+
+.. include:: bus_plan_table.rst
