@@ -448,5 +448,23 @@ FFT link is on the west edge, the demapper link on the east, and clocks,
 resets, the ring and scan on the south edge near the centre. No pin is on
 the north edge.
 
-The sizes are derived in *Floorplan sizes* of :doc:`plan` once the
-partition's cell area is measured.
+The outline was fixed at RTL freeze from the measured cell area of the
+partition (21,461 cells, 310,017 um2 after synthesis), as derived in
+*Floorplan sizes* of :doc:`plan`:
+
+====================== =========================== ==============================
+Item                   Size                        Note
+====================== =========================== ==============================
+die                    4,860.72 x 2,430.36 um      11.81 mm2, 2:1
+partition              2,415.36 x 967.68 um        core 2,413.44 um wide, set by
+                                                   its SRAM row
+band                   495.0 um high               floor 460 um
+channel                30.00 um                    between the partitions of a row
+====================== =========================== ==============================
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen with this outline. A later change to ``rtl/`` needs a
+reason from a sign-off report, a review or a failing test, named in its
+commit.

@@ -8,7 +8,10 @@ set level $::env(CHECK_LEVEL)
 set root [file dirname [file dirname [file normalize [info script]]]]
 
 # Targets of the specification
-set utilization_low 0.40
+# The outline is sized for 52% after routing. Placement reads two to four
+# points lower, before the tree and the repairs, so 47% is the floor at
+# every stage; below it the die is larger than the logic needs.
+set utilization_low 0.47
 set utilization_high 0.52
 set keepout 10.0
 set band_min 460.0
