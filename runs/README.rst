@@ -53,3 +53,36 @@ short record beside this table.
      - n/a
      - see record
      - :doc:`place-1`
+   * - cts-1
+     - 1117600
+     - both
+     - clock trees
+     - +0.727 (part), +0.659 (top)
+     - 0
+     - +0.100, +0.102
+     - n/a
+     - n/a
+     - see record
+     - :doc:`cts-1`
+   * - route-1
+     - 1117600
+     - both
+     - routed, GDS, views
+     - +0.726 (part), +1.773 (top)
+     - 0
+     - +0.073, +0.039
+     - 0 on real tracks
+     - 0 router
+     - 386,683 (part), 251,381 (top)
+     - :doc:`route-1`
+   * - signoff-1
+     - 1117600
+     - both
+     - sign-off
+     - +0.613 (part), +1.683 (top)
+     - 0
+     - +0.058, +0.025
+     - n/a
+     - part 0; top see record
+     - 386,683 (part)
+     - :doc:`signoff-1`

@@ -31,3 +31,38 @@ The DRC ran the kit's main and extra rules (49 minutes for the decks).
 Density was not checked, and the rtl comparison rests 196 of its 8,982
 compare points (the error scaler's factor register) on random cycles, as
 the report notes.
+
+Top
+---
+
+``signoff run signoff/xtc_top.toml --record`` read the partition's passing
+report. Every check passed except the DRC, whose decks found 13 markers of
+the minimum-area rules, all in the extra rules:
+
+.. code-block:: text
+
+   PASS  slack        ...   setup +1.683 ns (slow), hold +0.025 ns (fast)
+   PASS  electrical   ...
+   PASS  lvs          11 of 11 items passed, 1431 s
+   PASS  ir           2 of 2 items passed
+   extra5.lyrdb: 11 of 'M2.d', 2 of 'M3.d'
+   back, front, wells, extra0 to extra3: no marker
+
+Each marker sits on a via stack of a standard cell in the partition's first
+row, about 2 um inside the band edge, and covers the Metal2 wire and its
+Via1 pad without the Via2 pad. The top's DRC keeps only the partitions'
+shapes that lie near its own metal, and in that view the Via2 pads of these
+stacks are missing. In the merged GDS each of the 13 polygons measures
+0.1449 um2 or more against the rule's 0.144 (``make marker-area``), and the
+partition's own DRC of the same GDS is clean. The markers therefore stand in
+``signoff/pending`` as ``tool:`` rows, with that measurement in their place.
+
+A layout change would also remove them from the check's view: keeping the
+first cell row along the partition's pin edge free puts every via stack
+outside the 3 um that the view keeps. It costs about 9,100 um2 of the
+partition's free core and a new pass of both levels, so it is left for the
+next run.
+
+``utilisation_pct`` reads 243% in the partition, because its core is the
+logic strip below the SRAM row and the figure counts the SRAMs over it; the
+plan's utilization (49.9%) is the target, and this figure is recorded only.
