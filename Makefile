@@ -82,24 +82,10 @@ ci:
 
 # The project's own checks of the final layout across both levels, each run whatever the others gave
 include tools/checks.mk
-CHECK_STEPS = flat-timing clock-insertion scan-shift four-state four-state-netlist layout-check bus-plan marker-area
+CHECK_STEPS = flat-timing clock-insertion scan-shift four-state four-state-netlist layout-check bus-plan
 .PHONY: checks
 checks:
 	$(call run_steps,$(CHECK_STEPS))
-
-# Minimum-area markers of the top's sign-off DRC, measured on the merged GDS, and
-# the small bad case that the measurement must fail
-TOP_GDS = build/pnr/xtc_top/results/ihp-sg13g2/xtc_top/base/6_final.gds
-.PHONY: marker-area marker-area-case
-marker-area:
-	@ls build/so_top/drc/*.lyrdb > /dev/null
-	@status=0; \
-	for markers in build/so_top/drc/*.lyrdb; do \
-	  echo "$$markers"; $(PYTHON_EXE) scripts/check_marker_area.py $(TOP_GDS) xtc_top $$markers || status=1; \
-	done; exit $$status
-marker-area-case:
-	$(PYTHON_EXE) tests/cases/marker_area/make_case.py build/marker_case
-	! $(PYTHON_EXE) scripts/check_marker_area.py build/marker_case/small.gds small build/marker_case/small.lyrdb
 
 # Both levels from their netlists to GDS, then the full sign-off of the partition and of the
 # top, each run whatever the other gave

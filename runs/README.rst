@@ -83,6 +83,6 @@ short record beside this table.
      - 0
      - +0.058, +0.025
      - n/a
-     - part 0; top see record
+     - 0 (both)
      - 386,683 (part)
      - :doc:`signoff-1`

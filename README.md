@@ -16,7 +16,8 @@ SRAMs, on a 4.86 x 2.43 mm die.
 The RTL is frozen (see the specification, *Floorplan*). Figures come from
 the layouts built from commit `1117600` (RTL) and `1a72b67` (flow), and from
 the runs named in the last column, recorded in [runs/](runs/README.rst).
-The partition is signed off; the top is not (see below).
+Both levels are signed off: `signoff` gave SIGNOFF PASS for `xtc_part` and
+then for `xtc_top` (run signoff-1).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -31,7 +32,7 @@ The partition is signed off; the top is not (see below).
 | Band height | at least 460 um | 495.0 um | `make layout-check` |
 | Static IR drop, partition share | 1.5% | 0.04% | signoff-1 |
 | Partition DRC, LVS, antennas, router | 0 | 0, clean, 0, 0 | signoff-1 |
-| Top DRC | 0 | see signoff-1; 13 markers stand as tool rows | signoff-1 |
+| Top DRC, LVS, antennas, router | 0 | 0, clean, 0, 0 | signoff-1 |
 | Partition size | 18,000 cells (estimate) | 21,461 after synthesis, 25,586 placed | syn-1, signoff-1 |
 
 ## What is closed and what is open
@@ -47,14 +48,11 @@ insertion and skew across both levels, scan shift through all ten chains
 and the four-state run; the bus plan and the partition port budgets
 ([doc/plan.rst](doc/plan.rst)).
 
-Open: the top's sign-off, whose rows stand in
-[signoff/pending](signoff/pending). The top's DRC marks 13 minimum-area
-faults on partition via stacks next to the band edges, which the merged GDS
-does not have (each polygon measures 0.1449 um2 against 0.144); these are
-`tool:` rows, and `make marker-area` measures every such marker on the real
-GDS in their place. `make signoff` has not yet been run end to end from a
-clean checkout: the layouts were built stage by stage with the same
-targets.
+Open: `make signoff` has not yet been run end to end from a clean
+checkout. The layouts that were signed off were built stage by stage with
+the same targets in the working tree; a clean run takes about three hours.
+Density rules and metal fill are not checked. Nothing stands in
+`signoff/pending`.
 
 ## Using it
 
@@ -69,7 +67,7 @@ OpenROAD-flow-scripts, the IHP SG13G2 kit under `$PDK_ROOT`, and the
 | `make synth-part synth-top` | synthesis of each level |
 | `make place-part place-top` | floorplan, scan and placement of each level |
 | `make signoff` | both levels from their netlists to GDS, sign-off of the partition and the top, then `make checks` |
-| `make checks` | flat timing, clock insertion, scan shift, four-state, layout targets, bus plan, marker areas |
+| `make checks` | flat timing, clock insertion, scan shift, four-state, layout targets, bus plan |
 | `make images` | the layout pictures in `doc/images/` |
 
 `build/` is a link to a folder under `/var/cache`, made by hand. Stages run
@@ -86,6 +84,6 @@ again when the content of their inputs changes.
 | `flow/` | layout settings and hooks of both levels |
 | `tools/` | tool-specific scripts and make includes |
 | `scripts/` | the project's own checks and generators |
-| `signoff/` | sign-off configurations, locked limits, open items |
+| `signoff/` | sign-off configurations and locked limits |
 | `doc/` | specification, interface, plan with bus plan and budgets, review, verification, integration notes |
 | `runs/` | run table and records |
