@@ -59,7 +59,10 @@ export TIE_CELLS = sg13g2_tielo sg13g2_tiehi
 
 # Placement
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/port_buffers.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
+export DONT_BUFFER_PORTS = 1
+export PORT_BUFFER_CELLS = sg13g2_buf_*
 
 # Clock tree
 export CTS_CLUSTER_SIZE = 8
