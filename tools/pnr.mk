@@ -33,7 +33,7 @@ PART_VIEW_FILES = $(PART_RESULTS)/xtc_part.lef $(foreach corner,slow typ fast,$(
 TOP_FLOORPLAN_INPUTS = $(TOP_NETLIST) $(TOP_SDC_FILES) flow/xtc_top/config.mk $(PART_VIEW_FILES) \
   $(addprefix flow/scripts/,top_rc.tcl top_outline.tcl scan_insert.tcl pins.tcl top_pins.tcl top_macros.tcl tapcell.tcl \
   top_tapcell.tcl top_pdn.tcl make_tracks.tcl fastroute.tcl)
-PLACE_INPUTS = flow/scripts/scan_stitch.tcl
+PLACE_INPUTS = $(addprefix flow/scripts/,port_buffers.tcl post_global_place.tcl scan_stitch.tcl)
 CTS_INPUTS = flow/scripts/post_cts.tcl
 PART_ROUTE_INPUTS = $(addprefix flow/scripts/,global_route_layers.tcl post_global_route.tcl)
 TOP_ROUTE_INPUTS = $(addprefix flow/scripts/,global_route_layers.tcl top_global_route.tcl boundary_antennas.tcl \
