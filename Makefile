@@ -82,10 +82,14 @@ ci:
 
 # The project's own checks of the final layout across both levels, each run whatever the others gave
 include tools/checks.mk
-CHECK_STEPS = flat-timing clock-insertion scan-shift four-state four-state-netlist layout-check bus-plan antenna
+CHECK_STEPS = flat-timing clock-insertion clock-arrival scan-shift four-state four-state-netlist layout-check bus-plan antenna
 .PHONY: checks
 checks:
 	$(call run_steps,$(CHECK_STEPS))
+
+# Hand-off views of both levels from the last layouts and their sign-off runs, and the
+# top's timing view against flat timing
+include tools/handoff.mk
 
 # The antenna rule on the top's merged GDS with a diode counted only where it is
 # joined (the partitions' abstracts carry no antenna areas), and the same check on
@@ -104,29 +108,36 @@ antenna-case:
 	    echo "antenna case: the check failed on both gates, as it must"; \
 	  else echo "antenna case: the check did not fail on both gates (status $$status)"; exit 1; fi
 
-# Density of both levels' GDS by the kit's density rules. The GDS carries metal
-# fill but no active fill; the global rules and 20 windows over the band stay
-# under their minimum, so this fails (run record density-1).
-.PHONY: density
-density:
-	@status=0; \
-	python3 scripts/density_check.py --gds $(PART_RESULTS)/6_final.gds --top xtc_part --out $(CHECKS)/density_part || status=1; \
-	python3 scripts/density_check.py --gds $(TOP_RESULTS)/6_final.gds --top xtc_top --out $(CHECKS)/density_top || status=1; \
-	exit $$status
-
 # Both levels from their netlists to GDS, then the full sign-off of the partition and of the
 # top, each run whatever the other gave, and the project's own checks on sign-off's
 # netlists and parasitics of those layouts
+SIGNOFF_FLAGS ?=
+RELEASE_PART_CORES ?= 6
+DENSITY_CORES ?= 6
 .PHONY: signoff
 signoff: $(PART_NETLIST)
 	$(MAKE) --no-print-directory pnr-part-abstract
 	$(MAKE) --no-print-directory $(TOP_NETLIST)
 	$(MAKE) --no-print-directory pnr-top-finish
 	@status=0; \
-	signoff run signoff/xtc_part.toml -j $(PNR_CORES) --out build/so_part || status=1; \
-	signoff run signoff/xtc_top.toml -j $(PNR_CORES) --out build/so_top || status=1; \
+	signoff run signoff/xtc_part.toml -j $(PNR_CORES) $(SIGNOFF_FLAGS) --out build/so_part || status=1; \
+	signoff run signoff/xtc_top.toml -j $(PNR_CORES) $(SIGNOFF_FLAGS) --out build/so_top || status=1; \
 	$(MAKE) --no-print-directory checks PART_RUN=$(SO_PART) TOP_RUN=$(SO_TOP) || status=1; \
 	exit $$status
+
+# The release bars on the same layouts, both levels side by side, after make signoff
+.PHONY: release
+release:
+	@status=0; \
+	signoff run signoff/xtc_part.toml --release -j $(RELEASE_PART_CORES) --out build/so_part_release > build/so_part_release.log 2>&1 & part=$$!; \
+	signoff run signoff/xtc_top.toml --release -j $(PNR_CORES) --out build/so_top_release || status=1; \
+	wait $$part || status=1; tail -3 build/so_part_release.log; \
+	exit $$status
+
+# The kit's density rules on the top's merged GDS, with the rest of its DRC
+.PHONY: signoff-density
+signoff-density:
+	signoff run signoff/xtc_top_density.toml --only drc -j $(DENSITY_CORES) --out build/so_top_density
 
 # Pictures of both routed levels
 IMAGE_WIDTH = 640

@@ -68,6 +68,59 @@ straight from the pins. ``scan_en`` selects shift on every scan flop and
 opens every clock gate. There are ten scan chains, one per clock in the top
 and in each partition (see :doc:`interface`).
 
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels into ``build/handoff`` from
+the last layouts and their sign-off runs, after ``make signoff``. It fails
+when a view can't be written, when a Liberty view lacks a port of the
+netlist, when the top's LEF lacks its TopMetal2 supply pins, or when a layout
+differs from the one that sign-off judged. ``manifest.json`` lists every file
+with its size, SHA-256, the stage or sign-off run it comes from, and the
+commit and state of the tree it was built from. In the names below,
+``LEVEL`` is ``xtc_part`` or ``xtc_top``.
+
+================================== ==============================================
+File                               Contents
+================================== ==============================================
+``LEVEL.gds``                      layout with metal fill; the top's holds the
+                                   partition's layout
+``LEVEL.lef``                      abstract: signal pins, supply pins
+                                   (TopMetal1 in the partition, TopMetal2 in the
+                                   top) and every used layer closed around them
+``LEVEL_CORNER.lib``               timing view at ``slow``, ``typ`` or ``fast``
+``LEVEL.v``, ``LEVEL.pg.v``        routed netlist, without and with supplies
+``LEVEL_CORNER.spef``              parasitics from sign-off's extraction
+``LEVEL_MODE_CORNER.sdc``          constraints of ``func`` or ``shift`` as
+                                   sign-off read them at that corner
+================================== ==============================================
+
+The top's SPEF holds the top's own nets, and each partition in it is a black
+box whose nets end at its pins. To time the top flat, read ``xtc_part_CORNER.spef``
+under each of ``u_part0`` to ``u_part3`` (``read_spef -path``), then the top's
+file. The partition's extraction names four scan nets with bare brackets
+(``scan_in[0]_scan``). A reader that looks them up as bus bits under a path
+misses them, so escape those brackets in a copy, as ``scripts/flat_design.tcl``
+does.
+
+Each timing view is written in a session with one corner loaded, from
+sign-off's netlists and parasitics of that corner (at the top, the partitions'
+too), and from the level's layout constraints without their driving cells.
+In those constraints ``scan_en`` and ``test_mode`` are free, so the views also
+hold the scan paths and the resets' paths through the test-mode bypass. The
+constraint files count the port budgets from the mean clock arrival at the
+registers. Sign-off resolves that arrival to the register nearest the mean at
+each corner, so the SDC files name that register as the reference pin, and
+differ by corner in that name alone.
+
+``make view-check`` times the top's view in a wrapper with the functional
+constraints and compares each port group with flat timing of both levels, at
+the slow and the fast corner. The wrapper has no registers to take a mean
+arrival from, so both sides count the budgets from the clock pin there. Inputs
+then read short of hold, and outputs short of setup, by about the clock
+insertion delay. The difference between the two sides is what the check
+measures.
+
 Fill and density
 ----------------
 

@@ -12,13 +12,23 @@ set kit_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set corner_libs [dict create \
   slow {sg13g2_stdcell_slow_1p08V_125C RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C
         RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C} \
+  typ {sg13g2_stdcell_typ_1p20V_25C RM_IHPSG13_1P_2048x64_c2_bm_bist_typ_1p20V_25C
+       RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C} \
   fast {sg13g2_stdcell_fast_1p32V_m40C RM_IHPSG13_1P_2048x64_c2_bm_bist_fast_1p32V_m55C
         RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C}]
-set corner_spef [dict create slow slow_1p08V_125C fast fast_1p32V_m40C]
+set corner_spef [dict create slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C]
 
 proc stop { text } {
   puts "FAIL  $text"
   exit 1
+}
+
+proc require_variables { variables } {
+  foreach variable $variables {
+    if { ![info exists ::env($variable)] || $::env($variable) eq "" } {
+      stop "$variable is not set"
+    }
+  }
 }
 
 proc input_file { variable {name ""} } {
@@ -115,7 +125,11 @@ proc link_levels { corners } {
     }
   }
 
-  # Every driver of a loaded net needs its wire, tie cells aside
+  require_annotation
+}
+
+# Every driver of a loaded net needs its wire, tie cells aside
+proc require_annotation {} {
   with_output_to_variable text { report_parasitic_annotation -report_unannotated }
   set missing {}
   foreach line [split $text "\n"] {
@@ -139,4 +153,25 @@ proc link_levels { corners } {
   if { [llength $missing] > 0 } {
     stop "[llength $missing] loaded nets have no parasitics, such as the one driven by [lindex $missing 0]"
   }
+}
+
+# Worst path that report_checks finds with these options, as {slack startpoint endpoint}
+# in ns; empty without a path. Checks at registers, output delays and path delays alike.
+proc worst_path { args } {
+  with_output_to_variable text {
+    report_checks {*}$args -format json
+  }
+  set worst {}
+  foreach check [lrange [split [string map [list {"type": "} \x01] $text] \x01] 1 end] {
+    if { ![regexp {"slack": ([-+0-9.eE]+)} $check -> slack] } {
+      continue
+    }
+    regexp {"startpoint": "([^"]*)"} $check -> from
+    regexp {"endpoint": "([^"]*)"} $check -> to
+    set slack [expr { $slack * 1e9 }]
+    if { $worst eq {} || $slack < [lindex $worst 0] } {
+      set worst [list $slack $from $to]
+    }
+  }
+  return $worst
 }

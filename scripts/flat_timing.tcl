@@ -22,26 +22,6 @@ proc result { ok name text } {
   }
 }
 
-# Worst path of one kind through the pins, as {slack startpoint endpoint}
-proc worst_through { pins delay corner } {
-  with_output_to_variable text {
-    report_checks -through $pins -path_delay $delay -scenes $corner -format json
-  }
-  set worst {}
-  foreach check [lrange [split [string map [list {"type": "check"} \x01] $text] \x01] 1 end] {
-    if { ![regexp {"slack": ([-+0-9.eE]+)} $check -> slack] } {
-      continue
-    }
-    regexp {"startpoint": "([^"]*)"} $check -> from
-    regexp {"endpoint": "([^"]*)"} $check -> to
-    set slack [expr { $slack * 1e9 }]
-    if { $worst eq {} || $slack < [lindex $worst 0] } {
-      set worst [list $slack $from $to]
-    }
-  }
-  return $worst
-}
-
 read_levels $corners
 set ::clock_tree_built 1
 
@@ -69,7 +49,7 @@ foreach mode $modes {
     dict for {group patterns} $boundary {
       set pins [get_pins -quiet [lmap pattern $patterns { string cat u_part*/ $pattern }]]
       foreach {check delay} {setup max hold min} {
-        set worst [worst_through $pins $delay $corner]
+        set worst [worst_path -through $pins -path_delay $delay -scenes $corner]
         if { $worst eq {} } {
           result 0 "${group}_${check}_${mode}_$corner" "no timed path through [llength $pins] partition pins"
           continue

@@ -116,3 +116,7 @@ output_ns = [0.0, 25.0]
 name = "*"
 driver = "sg13g2_buf_2"
 load_ff = 10
+
+# Density is judged on the top's merged GDS, which holds this partition's four
+# copies: the partition has no TopMetal2, which belongs to the top's grid, so
+# its own GDS can't meet the TopMetal2 rules alone.

@@ -87,6 +87,8 @@ OpenROAD-flow-scripts, the IHP SG13G2 kit under `$PDK_ROOT`, and the
 | `make checks` | flat timing, clock insertion, scan shift, four-state, layout targets, bus plan, antennas across partition edges |
 | `make antenna-case` | the antenna check on a small GDS that it must fail (a landing check) |
 | `make density` | the kit's density rules on both levels' GDS (fails: see Open) |
+| `make handoff` | the hand-off views of both levels in `build/handoff`, from the layouts and sign-off runs of `make signoff` (see [doc/integration.rst](doc/integration.rst)) |
+| `make view-check` | the top's timing view against flat timing of both levels, by port group |
 | `make images` | the layout pictures in `doc/images/` |
 
 `build/` is a link to a folder under `/var/cache`, made by hand. Stages run
