@@ -105,3 +105,14 @@ bus-plan: flat-timing
 	@BUS_DB=$(call PNR_RESULTS,xtc_top)/$(CHECK_STAGE).odb BUS_FLAT_LOG=$(CHECKS)/flat_timing.log \
 	  BUS_OUT=doc/bus_plan_table.rst $(CHECK_PNR) -exit -no_init -threads $(CHECK_THREADS) scripts/bus_plan.tcl \
 	  2>&1 | $(CHECK_LOG_FILTER); exit $${PIPESTATUS[0]}
+
+# Clock arrival at the registers behind each port group, at the slow and the fast corner
+.PHONY: clock-arrival
+clock-arrival: $(CHECK_PART_NETLIST) $(CHECK_TOP_NETLIST)
+	@mkdir -p $(CHECKS)
+	@status=0; for corner in slow fast; do \
+	  echo "clock arrival at the port registers, $$corner corner"; \
+	  ARRIVAL_CORNER=$$corner $(CHECK_PNR) -exit -no_init -threads $(CHECK_THREADS) scripts/port_clock_arrival.tcl \
+	    > $(CHECKS)/clock_arrival_$$corner.log 2>&1 || status=1; \
+	  $(CHECK_LOG_FILTER) $(CHECKS)/clock_arrival_$$corner.log; \
+	done; exit $$status
