@@ -7,6 +7,10 @@
 # buffer sits fixed and dont_touch at its pin until placement has ended
 # (post_global_place.tcl).
 
+# Synthesis buffers first, as the flow's placement step does, so that a port
+# tied off in the RTL (scan_out, until the chains are stitched) is seen as a
+# constant and left unbuffered
+remove_buffers
 buffer_ports
 
 set ::port_buffers {}

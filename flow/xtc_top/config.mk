@@ -76,6 +76,10 @@ export SETUP_SLACK_MARGIN = 0.0
 # Extraction after routing reads long band wires up to 15% above the
 # global route's estimate, so repair keeps 20% below each capacitance limit.
 export CAP_MARGIN = 20
+# A long net to an error SRAM's read enable came out of extraction 14 ps over
+# the SRAM's 0.38 ns slew limit at the fast corner, so repairs keep 20% below
+# every slew limit.
+export SLEW_MARGIN = 20
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_global_route.tcl
 export ANTENNA_CELL = sg13g2_antennanp
