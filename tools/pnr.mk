@@ -38,9 +38,9 @@ CTS_INPUTS = flow/scripts/post_cts.tcl
 PART_ROUTE_INPUTS = $(addprefix flow/scripts/,global_route_layers.tcl post_global_route.tcl)
 TOP_ROUTE_INPUTS = $(addprefix flow/scripts/,global_route_layers.tcl top_global_route.tcl boundary_antennas.tcl \
   post_global_route.tcl)
-FILL_INPUTS = flow/scripts/metal_fill.tcl flow/scripts/fill_to_top_cell.py
-PART_FINISH_INPUTS = flow/xtc_part/fill.json $(FILL_INPUTS)
-TOP_FINISH_INPUTS = $(PART_RESULTS)/6_final.gds flow/xtc_top/fill.json $(FILL_INPUTS)
+FILL_INPUTS = flow/scripts/metal_fill.tcl flow/scripts/fill_to_top_cell.py flow/scripts/layout_fill.py
+PART_FINISH_INPUTS = flow/xtc_part/fill.json flow/xtc_part/layout_fill.json $(FILL_INPUTS)
+TOP_FINISH_INPUTS = $(PART_RESULTS)/6_final.gds flow/xtc_top/fill.json flow/xtc_top/layout_fill.json $(FILL_INPUTS)
 
 PART_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(PROJECT_DIR)/$(PNR_BUILD)/xtc_part \
@@ -107,6 +107,9 @@ define pnr_after_finish
 	@grep '^metal fill:' $(PNR_BUILD)/$(1)/metal_fill.log
 	$($(if $(filter xtc_part,$(1)),PART,TOP)_ORFS) do-gds
 	python3 flow/scripts/fill_to_top_cell.py $(call PNR_RESULTS,$(1))/6_final.gds $(1)
+	python3 flow/scripts/layout_fill.py $(call PNR_RESULTS,$(1))/6_final.gds $(1) flow/$(1)/layout_fill.json \
+	  --threads $(PNR_CORES) > $(PNR_BUILD)/$(1)/layout_fill.log 2>&1 || { tail -5 $(PNR_BUILD)/$(1)/layout_fill.log; exit 1; }
+	@tail -3 $(PNR_BUILD)/$(1)/layout_fill.log
 endef
 
 $(eval $(call pnr_stage,xtc_part,floorplan,,$(PART_FLOORPLAN_INPUTS)))
