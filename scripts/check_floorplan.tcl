@@ -327,10 +327,11 @@ proc launch_domains { net depth } {
 
 # Next link of a chain from a net: the scan flop whose scan input it
 # feeds, or the scan output, through any buffers or inverters that repair
-# put in
+# put in. Repair has stacked up to 12 of them between two links, where a
+# register also drives wide logic.
 proc next_link { net scan_out } {
   set nets [list $net]
-  for { set depth 0 } { $depth < 8 && [llength $nets] > 0 } { incr depth } {
+  for { set depth 0 } { $depth < 24 && [llength $nets] > 0 } { incr depth } {
     set further {}
     foreach net $nets {
       foreach bterm [$net getBTerms] {
