@@ -1,31 +1,31 @@
 name,figure,value
 xtc_part,bench_latency_cycles,17
 xtc_part,bench_symbol_cycles,14339
-xtc_part,cell_area_um2,386683
+xtc_part,cell_area_um2,389642
 xtc_part,core_area_um2,766315
 xtc_part,die_area_um2,2.3373e+06
 xtc_part,excepted_endpoints,1258
 xtc_part,exceptions,12
-xtc_part,hold_slack_ns,0.057676
+xtc_part,hold_slack_ns,0.079894
 xtc_part,max_delays_ns,11.428
 xtc_part,period_ns,11.428
-xtc_part,power_mw,13.2383
-xtc_part,setup_slack_ns,0.613001
+xtc_part,power_mw,13.5254
+xtc_part,setup_slack_ns,0.702982
 xtc_part,synth_cells,21365
 xtc_part,timed_endpoints,12036
-xtc_part,wire_length_um,1.68698e+06
+xtc_part,wire_length_um,1.6915e+06
 xtc_top,bench_latency_cycles,17
 xtc_top,bench_symbol_cycles,14339
-xtc_top,cell_area_um2,251381
+xtc_top,cell_area_um2,246165
 xtc_top,core_area_um2,1.17355e+07
 xtc_top,die_area_um2,1.18133e+07
 xtc_top,excepted_endpoints,396
 xtc_top,exceptions,10
-xtc_top,hold_slack_ns,0.024687
+xtc_top,hold_slack_ns,0.072054
 xtc_top,max_delays_ns,11.428
 xtc_top,period_ns,11.428
-xtc_top,power_mw,56.2471
-xtc_top,setup_slack_ns,1.68278
-xtc_top,synth_cells,7161
+xtc_top,power_mw,57.4001
+xtc_top,setup_slack_ns,1.33028
+xtc_top,synth_cells,7193
 xtc_top,timed_endpoints,12532
-xtc_top,wire_length_um,3.49695e+06
+xtc_top,wire_length_um,3.90587e+06
