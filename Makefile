@@ -139,6 +139,16 @@ release:
 signoff-density:
 	signoff run signoff/xtc_top_density.toml --only drc -j $(DENSITY_CORES) --out build/so_top_density
 
+# Flat timing again with every capacitance of both levels raised by FILL_CAP_FACTOR, a
+# bound on what the fill, which sign-off's extraction leaves out, could take from the margins
+FILL_CAP_FACTOR ?= 1.5
+.PHONY: fill-bound
+fill-bound:
+	python3 scripts/scale_spef.py $(CHECK_TOP_PARASITICS) $(CHECKS)/fill_bound/top $(FILL_CAP_FACTOR)
+	python3 scripts/scale_spef.py $(CHECK_PART_PARASITICS) $(CHECKS)/fill_bound/part $(FILL_CAP_FACTOR)
+	$(MAKE) --no-print-directory flat-timing CHECKS=$(CHECKS)/fill_bound \
+	  CHECK_TOP_PARASITICS=$(CHECKS)/fill_bound/top CHECK_PART_PARASITICS=$(CHECKS)/fill_bound/part
+
 # Pictures of both routed levels
 IMAGE_WIDTH = 640
 KIT_LEFS = $(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef
