@@ -14,35 +14,35 @@
      - Worst flat hold ns
    * - broadcast
      - 1204
-     - Metal2 4%, Metal3 19%, Metal4 28%, Metal5 46%, TopMetal1 3%
-     - 1202371
-     - 1226
+     - Metal2 6%, Metal3 23%, Metal4 26%, Metal5 43%, TopMetal1 3%
+     - 1243814
+     - 1063
      - 0
-     - 4.077
-     - 0.237
+     - 4.320
+     - 0.217
    * - normalization
      - 60
-     - Metal2 2%, Metal3 19%, Metal4 31%, Metal5 43%, TopMetal1 4%
-     - 60473
-     - 60
+     - Metal2 4%, Metal3 19%, Metal4 30%, Metal5 44%, TopMetal1 3%
+     - 60039
+     - 51
      - 0
-     - 5.583
-     - 0.311
+     - 5.229
+     - 0.298
    * - return
      - 516
-     - Metal2 3%, Metal3 15%, Metal4 23%, Metal5 55%, TopMetal1 4%
-     - 385918
-     - 285
+     - Metal2 3%, Metal3 15%, Metal4 24%, Metal5 54%, TopMetal1 3%
+     - 420412
+     - 277
      - 0
-     - 7.177
-     - 0.220
+     - 6.657
+     - 0.201
    * - ring
      - 72
-     - Metal2 3%, Metal3 21%, Metal4 17%, Metal5 57%, TopMetal1 2%
-     - 78034
-     - 104
+     - Metal2 2%, Metal3 21%, Metal4 16%, Metal5 58%, TopMetal1 3%
+     - 74833
+     - 49
      - 0
-     - 29.410
-     - 0.734
+     - 31.010
+     - 0.554
 
 Each partition abstract has 475 signal pins.

@@ -15,6 +15,34 @@ its centre. No pin is on the north edge. Signal pins are on the block's own
 routing layers up to TopMetal1, and the supplies are TopMetal2 straps across
 the die.
 
+Supplies
+--------
+
+The block has one supply pair, ``VDD`` and ``VSS`` at 1.2 V. Its pins are
+TopMetal2 straps that run east-west across the die (x = 0.96 to 4,859.52
+um), 2.20 um wide, 33 of each rail at a pitch of 75.60 um. ``VSS`` and
+``VDD`` alternate every 37.80 um, the lowest ``VSS`` strap at y = 12.5 um
+and the lowest ``VDD`` strap at y = 50.3 um. The chip's grid must land on
+every strap, from above or at the die edges. Inside, TopMetal1 straps take
+the supply down to the band's cell rails, and each partition joins the
+straps through its own TopMetal1 pins.
+
+In the sustained workload (8 lines, every tone at full rate) sign-off
+measures 57.4 mW for the whole block, which is 47.8 mA in
+each rail. The static drop that sign-off measures, with the block fed over
+all its TopMetal2 straps, is:
+
+=================== ============= =======================================
+Level               Drop          Share of the 3% budget
+=================== ============= =======================================
+``xtc_part``        0.049%        1.5% (the partition's own grid)
+``xtc_top``         0.041%        1.5% (the top's straps and the band)
+=================== ============= =======================================
+
+The block's two shares add up to 0.09%, so nearly all of the 3% is
+left to the chip's grid and bumps, which feed the straps and are not
+counted above.
+
 Clocks
 ------
 
@@ -23,6 +51,72 @@ blocks reach their registers at most 5.1 ns after their clock pin at the
 slow corner with derates, so the chip's tree delivers the same edge to the
 three clock pins. ``ring_clk`` (25 MHz) is asynchronous to ``clk``. In scan
 shift both clocks run at 20 MHz.
+
+The table gives the clock arrival at the registers behind each port group,
+measured from the rising edge at the block's clock pin, across both levels
+with the final parasitics and the derates of the constraints (early derate
+for the earliest, late for the latest). The chip's tree should place the
+FFT cluster's and the demapper's launch and capture registers near the mean
+of ``fft_*`` and ``dmp_*``. Figures are from ``make clock-arrival`` in
+the release run release-1 under ``runs/``.
+
+.. list-table:: Clock arrival in ns after the rising edge at the clock pin
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Registers
+     - Slow earliest
+     - Slow mean
+     - Slow latest
+     - Fast earliest
+     - Fast mean
+     - Fast latest
+   * - ``fft_*``
+     - ``clk``
+     - 317
+     - 2.157
+     - 3.015
+     - 3.195
+     - 0.862
+     - 1.210
+     - 1.282
+   * - ``dmp_*``
+     - ``clk``
+     - 270
+     - 2.127
+     - 2.943
+     - 3.150
+     - 0.865
+     - 1.200
+     - 1.273
+   * - ``ring_*``
+     - ``ring_clk``
+     - 90
+     - 2.126
+     - 2.240
+     - 2.354
+     - 0.890
+     - 0.940
+     - 0.992
+   * - ``scan_*``
+     - ``clk``
+     - 10
+     - 2.808
+     - 3.041
+     - 3.229
+     - 1.145
+     - 1.237
+     - 1.311
+   * - ``scan_*``
+     - ``ring_clk``
+     - 10
+     - 2.128
+     - 2.283
+     - 2.428
+     - 0.893
+     - 0.954
+     - 1.012
 
 Port timing
 -----------
@@ -65,8 +159,74 @@ Test
 
 ``test_mode`` bypasses the two reset synchronizers, so the resets come
 straight from the pins. ``scan_en`` selects shift on every scan flop and
-opens every clock gate. There are ten scan chains, one per clock in the top
-and in each partition (see :doc:`interface`).
+opens every clock gate. For scan shift and capture the tester holds
+``test_mode`` at 1, drives ``rst_n`` and ``ring_rst_n`` high, and clocks
+``clk`` and ``ring_clk`` at up to 20 MHz. In functional use ``scan_en`` and
+``test_mode`` are tied to 0, and the functional constraints assume so.
+
+There are ten scan chains, one per clock in the top and in each partition.
+Each chain shifts on the rising edge of its clock. The lengths below were
+traced in the final netlists and shifted through in the simulator by
+``make scan-shift`` (release-1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Level
+     - Clock
+     - Flops
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - ``xtc_top``
+     - ``clk``
+     - 2,028
+   * - 1
+     - ``scan_in[1]``, ``scan_out[1]``
+     - ``xtc_top``
+     - ``ring_clk``
+     - 96
+   * - 2
+     - ``scan_in[2]``, ``scan_out[2]``
+     - ``u_part0``
+     - ``clk``
+     - 2,581
+   * - 3
+     - ``scan_in[3]``, ``scan_out[3]``
+     - ``u_part0``
+     - ``ring_clk``
+     - 85
+   * - 4
+     - ``scan_in[4]``, ``scan_out[4]``
+     - ``u_part1``
+     - ``clk``
+     - 2,581
+   * - 5
+     - ``scan_in[5]``, ``scan_out[5]``
+     - ``u_part1``
+     - ``ring_clk``
+     - 85
+   * - 6
+     - ``scan_in[6]``, ``scan_out[6]``
+     - ``u_part2``
+     - ``clk``
+     - 2,581
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``u_part2``
+     - ``ring_clk``
+     - 85
+   * - 8
+     - ``scan_in[8]``, ``scan_out[8]``
+     - ``u_part3``
+     - ``clk``
+     - 2,581
+   * - 9
+     - ``scan_in[9]``, ``scan_out[9]``
+     - ``u_part3``
+     - ``ring_clk``
+     - 85
 
 Hand-off views
 --------------
@@ -121,27 +281,82 @@ then read short of hold, and outputs short of setup, by about the clock
 insertion delay. The difference between the two sides is what the check
 measures.
 
+On the release build the view is within 14 ps of flat timing for setup
+(pessimistic) and within 18 ps for hold at ``fft_*``, ``dmp_*`` and
+``ring_*``. At ``scan_*`` the view reads hold 56 ps better than flat
+timing at the slow corner and 4 ps better at the fast corner, so the chip
+should keep 60 ps of hold margin on the scan ports when it times against
+the view. The ``ring_*`` setup figures differ by 0.8 to 2.4 ns because the
+view, written with ``test_mode`` free, also holds the resets' bypass paths.
+The table is in the run record release-1.
+
 Fill and density
 ----------------
 
-Both levels carry metal fill, written by the finishing stage into the DEF
-and the GDS: Metal1 to Metal5 and TopMetal1 inside each partition, and
-Metal1 to TopMetal2 in the top's band and channels and over the
-partitions on TopMetal2. Fill keeps 1 um from each level's outline on the
-lower metals and 3 um on the top metals, so a partition's fill stays clear
-of the top's wires along its edge. There is no active or poly fill: the
-rows are full of cells, and the fill cells carry no Activ.
+Both levels carry fill in their GDS alone, in each level's own top cell, so
+the databases, netlists and parasitics are those of the routed design
+without fill. The router's fill (OpenROAD's ``density_fill``) goes in first,
+then a fill of our own in 200 um tiles (``flow/scripts/layout_fill.py``)
+adds Activ and more metal where room is left:
 
-The kit's density rules (``make density``) then pass every 800 um window
-rule in the partition. At the top, 20 windows stay a little under the 25%
-window minimum (20.1% to 25.0%, on Metal1 to Metal5), all of them over the
-band, where the four error SRAMs and their keep-outs cover the lower
-metals. Activ, Metal1 and Metal2, and at the top Metal3, stay under their
-global minimum of 35% (the top: 30.6%, 32.7%, 32.0% and 34.6%); those
-rules count over the whole chip, and the chip's own fill, with active fill
-where the kit asks for it, must bring them into range. The 20 band windows
-are open in this block. The
-figures of both levels are in the run record density-1 under ``runs/``.
+================= ========================================================
+Layer             Where the fill goes
+================= ========================================================
+Activ             outside every cell outline, 1.5 um clear (SRAM and
+                  partition keep-outs, the die margins)
+Metal1 to Metal4  everywhere but over the SRAMs, 0.5 um (Metal1 1.0 um)
+                  clear of drawn metal
+Metal5, TopMetal1 also over the SRAMs, whose layout draws only Metal1 to
+                  Metal4; at the top not over the partitions
+TopMetal2         the top only, over the partitions too
+================= ========================================================
+
+The partition has no TopMetal2, which belongs to the top's grid, so density
+is judged on the top's GDS, which holds the four partitions.
+
+Sign-off's extraction reads the database and leaves all fill out. The fill
+keeps at least 0.5 um from every wire, and a floating fill shape couples a
+wire to its neighbours through its own capacitance, so it adds far less
+than its area suggests. As a bound, ``make fill-bound`` times both levels
+flat with every capacitance raised by half: setup across both levels
+then falls from +0.702 ns to -0.694 ns, inside the partition, while the band
+buses keep +1.86 ns (broadcast), +3.01 ns (normalization) and +5.03 ns
+(returns) at the slow corner, and hold rises everywhere. With a fifth more
+capacitance, a more likely figure for floating fill at these distances,
+setup stays at +0.403 ns and the broadcast at +3.34 ns (run release-1).
+
+The kit's density rules, run by sign-off on the top's GDS
+(``make signoff-density``, run density-2), give these global densities:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Minimum
+     - Top with fill
+   * - Activ
+     - 35%
+     - 32.35%
+   * - GatPoly
+     - 15%
+     - 19.47%
+   * - Metal1 to Metal3
+     - 35%
+     - 36.32%, 36.01%, 37.31%
+   * - Metal4, Metal5
+     - 35%
+     - 42.31%, 40.56%
+   * - TopMetal1, TopMetal2
+     - 25%
+     - 34.79%, 36.25%
+
+Every 800 um window passes on every metal. Only Activ's global minimum is
+missed: the rows are full of cells, and the cells that fill their gaps carry
+no Activ, while no fill may go over a cell. That rule counts over the whole
+chip, so the chip's own active fill must make up about 2.7 points over this
+block's area (0.31 mm2 of Activ), for example in its pad ring and in the
+space between blocks. The density rules stay off in the top's sign-off for
+that reason alone.
 
 Antennas
 --------
@@ -153,3 +368,15 @@ drives, and ``make antenna`` runs the kit's antenna rules on the top's
 merged GDS with a diode counted only at the metal levels that join it; it
 found no marker. A chip top that joins this block to its neighbours on
 long wires should do the same at its level.
+
+Open items
+----------
+
+- Activ stays under its global density minimum (32.35% against 35%), which
+  the chip's fill must make up (see *Fill and density*).
+- Sign-off's parasitics leave the fill out; ``make fill-bound`` gives the
+  bound above.
+- The top's abstract has not been tried in a chip-level router. Its
+  TopMetal2 obstruction covers the whole die, supply pins included.
+- The timing views hold up to 56 ps of hold optimism at the scan ports (see
+  *Hand-off views*).

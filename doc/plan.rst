@@ -208,7 +208,7 @@ plan gave the buses Metal3 and Metal5 in the band, Metal5 over the band
 SRAMs and TopMetal1 to cross the band. The router also took Metal4 for the
 short vertical drops to the partition pins, as the table shows.
 
-No bus needed a station: the tightest, the broadcast, keeps about 3 ns of
+No bus needed a station: the tightest, the broadcast, keeps about 4 ns of
 setup slack in flat timing, so the 17-cycle latency keeps its 6 spare
 cycles. The repeaters are the buffers that placement and repair put on each
 net, roughly one per partition pin for the broadcast. Each partition's

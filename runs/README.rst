@@ -119,3 +119,47 @@ short record beside this table.
      - 0 (both)
      - 386,683 (part)
      - :doc:`signoff-3`
+   * - portbuf-1
+     - 4e91d5c, 4c20843
+     - xtc_top
+     - port buffers through placement, views changed in the fifth digit
+     - +0.87 (global route)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`portbuf-1`
+   * - signoff-4
+     - 10f5e9e
+     - both
+     - ``make signoff`` from a clean checkout; top's sign-off killed (memory)
+     - +0.703 (part)
+     - 0
+     - +0.080 (part)
+     - n/a
+     - 0 (part)
+     - 389,642 (part)
+     - :doc:`signoff-4`
+   * - density-2
+     - 10f5e9e
+     - xtc_top
+     - sign-off's density rules with active and metal fill
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - AFil.g only; 0 windows under
+     - n/a
+     - :doc:`density-2`
+   * - release-1
+     - 14551d3
+     - both
+     - release bars from a clean checkout, hand-off, view check
+     - +0.703 (part), +1.330 (top), +0.702 flat
+     - 0
+     - +0.080, +0.072, +0.072 flat
+     - n/a
+     - 0 (both)
+     - 389,642 (part), 246,165 (top)
+     - :doc:`release-1`

@@ -13,33 +13,49 @@ SRAMs, on a 4.86 x 2.43 mm die.
 
 ## Targets and results
 
-The RTL is frozen (see the specification, *Floorplan*). Figures come from
-`make signoff` run from a clean checkout of commit `742275e` (run
-signoff-3), which built both levels from the RTL to GDS with metal fill,
-signed off the partition and then the top (SIGNOFF PASS for each), and ran
-the project's own checks, which were then run again on sign-off's netlists
-and parasitics as `make signoff` does since `de86094`; runs are recorded in
-[runs/](runs/README.rst).
-The same command from a clean checkout of `360dbca`, before the metal fill,
-gave the same layouts and figures (run signoff-2).
+The RTL is frozen (see the specification, *Floorplan*). Figures come from a
+clean checkout of commit `14551d3` (run release-1), whose layouts are the
+same files as those that `make signoff` built from a clean checkout of
+`10f5e9e` (run signoff-4; `14551d3` adds only the record of their figures).
+There, sign-off's release bars passed on the partition and then on the
+top (SIGNOFF PASS each), and the project's own checks ran on sign-off's
+netlists and parasitics. Runs are recorded in [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Latency, accepting edge to demapper take | 23 cycles | 17 on every tone, RTL and both netlists | bench `test=workload`, sign-off gatesim |
-| 1,024-tone symbol at full rate | 21,875 cycles | 14,339 | bench `test=workload` |
-| Setup, slow corner, 5% OCV, 0.35 ns uncertainty | 0 ns | partition +0.613 ns, top +1.683 ns, flat across both levels +0.612 ns | signoff-3, `make flat-timing` |
-| Hold, fast corner, 50 ps uncertainty | 0 ns | partition +0.058 ns, top +0.025 ns, flat +0.025 ns | signoff-3, `make flat-timing` |
-| Clock insertion, every flop and SRAM of both levels | 5.1 ns | 3.147 ns (`clk`), 2.380 ns (`ring_clk`) | signoff-3, `make clock-insertion` |
-| Clock spread across both levels | 0.7 ns | 0.537 ns (`clk`), 0.282 ns (`ring_clk`) | signoff-3, `make clock-insertion` |
-| Partition utilization (cells over core less SRAMs and keep-outs) | 52% | 49.9% routed | `make layout-check` |
+| Latency, accepting edge to demapper take | 23 cycles | 17 on every tone, RTL and both final netlists | bench `test=workload`, sign-off gatesim, release-1 |
+| 1,024-tone symbol at full rate | 21,875 cycles | 14,339 (RTL and final netlist) | bench `test=workload`, release-1 |
+| Setup, slow corner, 5% OCV, 0.35 ns uncertainty | 0 ns | partition +0.703 ns, top +1.330 ns, flat across both levels +0.702 ns | release-1, `make flat-timing` |
+| Hold, fast corner, 50 ps uncertainty | 0 ns | partition +0.080 ns, top +0.072 ns, flat +0.072 ns | release-1, `make flat-timing` |
+| Clock insertion, every flop and SRAM of both levels | 5.1 ns | 3.302 ns (`clk`), 2.428 ns (`ring_clk`) | release-1, `make clock-insertion` |
+| Clock spread across both levels | 0.7 ns | 0.525 ns (`clk`), 0.302 ns (`ring_clk`) | release-1, `make clock-insertion` |
+| Die area, top | 11,813,300 um2 | 11,813,299 um2 (4,860.72 x 2,430.36 um) | release-1, goals |
+| Die area, partition | 2,337,336 um2 | 2,337,296 um2 (2,415.36 x 967.68 um) | release-1, goals |
+| Partition utilization (cells over core less SRAMs and keep-outs) | 52% | 50.3% routed | release-1, `make layout-check` |
 | Channels between partitions | 30 um | 30.00 um | `make layout-check` |
 | Band height | at least 460 um | 495.0 um | `make layout-check` |
-| Static IR drop, partition share | 1.5% | 0.04% | signoff-3 |
-| Partition DRC, LVS, antennas, router | 0 | 0, clean, 0, 0 | signoff-3 |
-| Top DRC, LVS, antennas, router | 0 | 0, clean, 0, 0 | signoff-3 |
-| Antennas across partition edges, top GDS (diode counted where joined) | 0 | 0 markers | `make antenna` |
-| Density, 800 um windows, 25% of each metal | 0 windows under | partition 0, top 20 (band) | density-1, `make density` |
-| Partition size | 18,000 cells (estimate) | 21,365 after synthesis, 25,586 placed | signoff-3 |
+| Static IR drop, partition share | 1.5% | 0.049% | release-1 |
+| Static IR drop, top share | 1.5% | 0.041% | release-1 |
+| Partition DRC, LVS, antennas, router | 0 | 0, clean, 0, 0 | signoff-4 (DRC with extra rules), release-1 |
+| Top DRC, LVS, antennas, router | 0 | 0, clean, 0, 0 | release-1 (DRC without the extra rules), density-2 |
+| Every signal port on its own buffer | every port | 601 of 601 (top), also with changed partition views | sign-off electrical, portbuf-1 |
+| Antennas across partition edges, top GDS (diode counted where joined) | 0 | 0 markers | signoff-4, `make antenna` |
+| Density, 800 um windows, 25% of each metal | 0 windows under | 0 (top GDS with the four partitions) | density-2 |
+| Density, global minima | Activ 35%, metals 35% or 25% | Activ 32.35% (chip to close), every metal met | density-2 |
+| Partition size | 18,000 cells (estimate) | 21,365 after synthesis, 25,670 placed | release-1 |
+
+## Release 1.0
+
+Release 1.0 holds the RTL, constraints, flow and sign-off configuration of
+`14551d3`, and `make handoff` builds its views (GDS with fill, LEF, Liberty
+at three corners, netlists, SPEF, SDC and a manifest) from the release
+build; see [doc/integration.rst](doc/integration.rst). The release bars
+passed on both levels of that build (run release-1). It is not declared
+yet: the one clean `make signoff` of its layouts (signoff-4) passed the
+partition, but the top's sign-off there was killed when three sign-off runs
+of the top ran out of the machine's memory. A `make signoff` from a clean
+checkout, with no other run of the top beside it, is what is left before
+1.0.
 
 ## What is closed and what is open
 
@@ -48,26 +64,31 @@ Closed: the specification, interface and review
 [doc/design_review.rst](doc/design_review.rst)); the RTL of both levels at
 full size, frozen; the reference model and testbench with coverage and
 mutants ([doc/verification.rst](doc/verification.rst)); constraints by level
-and mode; synthesis, scan, floorplan, grid, clock trees, routing, metal
-fill, GDS and abstracts of both levels; the sign-off of both levels; flat
-timing, clock insertion and skew across both levels, scan shift through all
-ten chains, the four-state run and the antenna check across partition
-edges; the bus plan and the partition port budgets
-([doc/plan.rst](doc/plan.rst)); `make signoff` from a clean checkout.
+and mode; synthesis, scan, floorplan, grid, clock trees, routing, GDS and
+abstracts of both levels; port buffers held at their pins through
+placement; active and metal fill with every density window in range; the
+sign-off of both levels with the release bars; flat timing, clock
+insertion, skew and arrival across both levels, scan shift through all ten
+chains, the four-state run and the antenna check across partition edges;
+the bus plan and the partition port budgets
+([doc/plan.rst](doc/plan.rst)); the hand-off views and the integration
+notes.
 
 Open:
 
-- Density: with the metal fill, every window of the partition is in range,
-  but 20 windows of the top over the band's error SRAMs stay at 20.1% to
-  25.0% on Metal1 to Metal5, and Activ, Metal1 to Metal3 stay under their
-  global minimum, which counts over the whole chip. There is no active or
-  poly fill. `make density` fails; sign-off's optional density rules are
-  left off. See [doc/integration.rst](doc/integration.rst) and run
-  density-1.
-- In a trial where the partition's timing views changed only in their fifth
-  digit, the top's flow gave a layout in which the input `dmp_ready` met
-  logic without a port buffer, which sign-off's electrical check failed.
-  The flow does not hold the port buffers; the signed-off layout has them.
+- One clean `make signoff` passing both levels: in signoff-4 the top's
+  sign-off was killed for memory (above). Release 1.0 waits on it.
+- Density: Activ's global minimum (32.35% against 35%) is left to the
+  chip's fill, since the rows are full of cells and no fill may go over a
+  cell; the top's density rules stay off in `signoff/xtc_top.toml` with
+  that reason, and `signoff/xtc_top_density.toml` runs them.
+- Sign-off's parasitics leave all fill out. With every capacitance 20%
+  higher, flat setup stays at +0.403 ns; at 50% higher it fails inside the
+  partition (-0.694 ns) while the band buses keep +1.86 ns (`make
+  fill-bound`, release-1).
+- The top's Liberty view reads hold up to 56 ps better than flat timing at
+  the scan ports (slow corner); the cause was not found (release-1).
+- The top's abstract has not been tried in a chip-level router.
 
 Nothing stands in `signoff/pending`.
 
@@ -83,12 +104,14 @@ OpenROAD-flow-scripts, the IHP SG13G2 kit under `$PDK_ROOT`, and the
 | `make bench` | the testbench runs on the RTL |
 | `make synth-part synth-top` | synthesis of each level |
 | `make place-part place-top` | floorplan, scan and placement of each level |
-| `make signoff` | both levels from the RTL to GDS with metal fill, sign-off of the partition and the top, then `make checks` on sign-off's netlists and parasitics (about 2 h 20 min on 8 cores) |
-| `make checks` | flat timing, clock insertion, scan shift, four-state, layout targets, bus plan, antennas across partition edges |
-| `make antenna-case` | the antenna check on a small GDS that it must fail (a landing check) |
-| `make density` | the kit's density rules on both levels' GDS (fails: see Open) |
+| `make signoff` | both levels from the RTL to GDS with fill, sign-off of the partition and the top, then `make checks` on sign-off's netlists and parasitics (about 2 h on 8 cores with nothing else running; a top sign-off needs about 30 GB of memory); `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
+| `make checks` | flat timing, clock insertion and arrival at the port registers, scan shift, four-state, layout targets, bus plan, antennas across partition edges |
+| `make release` | sign-off's release bars on both levels, after `make signoff` and a committed record |
+| `make signoff-density` | the top's DRC with the kit's density rules (`signoff/xtc_top_density.toml`) |
 | `make handoff` | the hand-off views of both levels in `build/handoff`, from the layouts and sign-off runs of `make signoff` (see [doc/integration.rst](doc/integration.rst)) |
 | `make view-check` | the top's timing view against flat timing of both levels, by port group |
+| `make fill-bound` | flat timing with every capacitance raised by half, a bound on what the fill could take |
+| `make antenna-case` | the antenna check on a small GDS that it must fail (a landing check) |
 | `make images` | the layout pictures in `doc/images/` |
 
 `build/` is a link to a folder under `/var/cache`, made by hand. Stages run
