@@ -71,8 +71,14 @@ From the density report of the kit's deck, as sign-off ran it:
 
 The only marker of the density rules is ``AFil.g``, Activ's global minimum:
 every 800 um window rule (``M1Fil.h`` to ``M5Fil.h`` and the others) passes,
-and Metal1 to Metal3 now pass their global minima. The run's DRC check therefore fails on ``AFil.g`` alone, as
-expected; the kit's other rules on the same run are in its DRC report.
+and Metal1 to Metal3 now pass their global minima. The run's DRC check fails on ``AFil.g`` alone: the kit's main
+and extra rules pass on the same GDS, fill included.
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 7627 s
+           fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.' at (2430.36, 1215.18) in xtc_top
+   SIGNOFF FAIL xtc_top_density (not signed off): 0 passed; failed: drc
 
 Why Activ stays under 35%: the rows are full of cells, and the cells that
 fill their gaps carry no Activ. No device layer may go over a cell, so the
