@@ -196,6 +196,14 @@ demapper pins over the east edge, and the clock, resets, ring and scan pins
 lie in the south end of the channel between the south partitions, where the
 clock climbs into the band.
 
+The SRAMs at the die's west and east ends (error SRAMs 2 and 1) stand a
+40 um strip of rows (``TOP_PORT_STRIP``) in from the die edge, beyond
+their 10 um keep-out. Each FFT and demapper pin beside them gets its
+buffer in that strip, within about 40 um. With the SRAMs against the edge,
+those buffers were legalized past the SRAMs, up to 640 um from their pins,
+and the router took the held pin nets over the SRAMs on TopMetal1, which
+broke the antenna rule on 125 of them.
+
 Bus plan
 --------
 

@@ -196,3 +196,14 @@ short record beside this table.
      - n/a
      - n/a
      - :doc:`portnet-1`
+   * - antenna-1
+     - 3166a3f and see record
+     - xtc_top
+     - the held port nets fail the antenna rule; SRAMs moved off the west and east edges
+     - +1.604 before, +1.524 after (sign-off slack check)
+     - 0
+     - +0.026 before, +0.058 after
+     - n/a
+     - antenna: 125 nets before, 0 after
+     - n/a
+     - :doc:`antenna-1`

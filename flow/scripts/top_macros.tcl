@@ -5,6 +5,7 @@ set dbu [$block getDefUnits]
 set die [$block getDieArea]
 set keepout [expr { round($::env(SRAM_KEEPOUT) * $dbu) }]
 set channel [expr { round($::env(TOP_CHANNEL) * $dbu) }]
+set port_strip [expr { round($::env(TOP_PORT_STRIP) * $dbu) }]
 
 # Index of a partition or SRAM from the number in its instance name
 proc instance_index { inst } {
@@ -65,6 +66,17 @@ dict for {index inst} $srams {
     set x [expr { $column_x + $keepout }]
     set y [expr { $band_low + $keepout }]
     set orientation MX
+  }
+
+  # An SRAM at the die's west or east end stands clear of the edge by a
+  # strip of rows, where the buffers of the FFT and demapper pins beside it
+  # are placed. Pushed past the SRAM, they left up to 600 um of port net,
+  # which the router took over the SRAM on TopMetal1.
+  if { $x - $keepout <= [$die xMin] } {
+    set x [expr { $x + $port_strip }]
+  }
+  if { $x + [$master getWidth] + $keepout >= [$die xMax] } {
+    set x [expr { $x - $port_strip }]
   }
   place_macro -macro_name [$inst getName] -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
     -orientation $orientation

@@ -77,6 +77,7 @@ export SETUP_SLACK_MARGIN = 0.0
 # route's estimate, so repair keeps 10% below each capacitance limit.
 export CAP_MARGIN = 10
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/antenna_guard.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_layers.tcl
 
 # Finishing

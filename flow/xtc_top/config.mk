@@ -26,6 +26,7 @@ export SRAM_KEEPOUT = 10
 export TOP_CORE_MARGIN_X = 0.96
 export TOP_CHANNEL = 30
 export TOP_BAND_MIN = 460
+export TOP_PORT_STRIP = 40
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_insert.tcl
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/top_pins.tcl
@@ -81,6 +82,7 @@ export CAP_MARGIN = 20
 # every slew limit.
 export SLEW_MARGIN = 20
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/antenna_guard.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_global_route.tcl
 export ANTENNA_CELL = sg13g2_antennanp
 export ANTENNA_CELL_PIN = A
