@@ -35,9 +35,9 @@ TOP_FLOORPLAN_INPUTS = $(TOP_NETLIST) $(TOP_SDC_FILES) flow/xtc_top/config.mk $(
   top_tapcell.tcl top_pdn.tcl make_tracks.tcl fastroute.tcl)
 PLACE_INPUTS = $(addprefix flow/scripts/,port_buffers.tcl post_global_place.tcl scan_stitch.tcl)
 CTS_INPUTS = flow/scripts/post_cts.tcl
-PART_ROUTE_INPUTS = $(addprefix flow/scripts/,global_route_layers.tcl post_global_route.tcl)
+PART_ROUTE_INPUTS = $(addprefix flow/scripts/,global_route_layers.tcl post_global_route.tcl antenna_guard.tcl)
 TOP_ROUTE_INPUTS = $(addprefix flow/scripts/,global_route_layers.tcl top_global_route.tcl boundary_antennas.tcl \
-  post_global_route.tcl)
+  post_global_route.tcl antenna_guard.tcl)
 FILL_INPUTS = flow/scripts/metal_fill.tcl flow/scripts/fill_to_top_cell.py flow/scripts/layout_fill.py
 PART_FINISH_INPUTS = flow/xtc_part/fill.json flow/xtc_part/layout_fill.json $(FILL_INPUTS)
 TOP_FINISH_INPUTS = $(PART_RESULTS)/6_final.gds flow/xtc_top/fill.json flow/xtc_top/layout_fill.json $(FILL_INPUTS)
@@ -125,8 +125,19 @@ $(eval $(call pnr_stage,xtc_top,finish,route,$(TOP_FINISH_INPUTS)))
 
 PNR_STAGES = floorplan place cts route finish
 .PHONY: $(foreach stage,$(PNR_STAGES),pnr-part-$(stage) pnr-top-$(stage)) pnr-part-abstract
+
 $(foreach stage,$(PNR_STAGES),pnr-part-$(stage)): pnr-part-%: $(PNR_BUILD)/xtc_part/stamps/%.done
 $(foreach stage,$(PNR_STAGES),pnr-top-$(stage)): pnr-top-%: $(PNR_BUILD)/xtc_top/stamps/%.done
+
+# The route stage's antenna guard on a routed database, such as an older build's
+# 5_2_route.odb (GUARD_DB); it fails on any antenna violation
+GUARD_DB ?= $(TOP_RESULTS)/5_2_route.odb
+GUARD_OUT ?= build/antenna_guard
+.PHONY: antenna-guard
+antenna-guard:
+	@mkdir -p $(GUARD_OUT)
+	GUARD_DB=$(GUARD_DB) REPORTS_DIR=$(GUARD_OUT) FLOW_SCRIPTS=$(PROJECT_DIR)/flow/scripts \
+	  $(PNR_EXE) -exit -no_init -threads 2 flow/scripts/antenna_guard_db.tcl
 
 # The top's floorplan reads the partition's views, and its GDS takes in the partition's
 $(PNR_BUILD)/xtc_top/stamps/floorplan.sha256: $(PNR_BUILD)/xtc_part/stamps/abstract.done
