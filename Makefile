@@ -82,7 +82,8 @@ ci:
 
 # The project's own checks of the final layout across both levels, each run whatever the others gave
 include tools/checks.mk
-CHECK_STEPS = flat-timing clock-insertion clock-arrival scan-shift four-state four-state-netlist layout-check bus-plan antenna
+CHECK_STEPS = flat-timing clock-insertion clock-arrival scan-shift four-state four-state-netlist layout-check bus-plan antenna \
+  current-density current-density-case
 .PHONY: checks
 checks:
 	$(call run_steps,$(CHECK_STEPS))
@@ -107,6 +108,44 @@ antenna-case:
 	  if [ $$status -eq 1 ] && grep -q '^  Ant.b_Metal1: 2 markers$$' $(CHECKS)/antenna_case/check.log; then \
 	    echo "antenna case: the check failed on both gates, as it must"; \
 	  else echo "antenna case: the check did not fail on both gates (status $$status)"; exit 1; fi
+
+# Supply current density of both levels against the technology LEF's DC limits, from the
+# currents of sign-off's IR runs, and the same check on the partition's currents scaled up,
+# which it must fail
+DENSITY_LEFS = --tech-lef $(KIT_LEF)/sg13g2_tech.lef --lef $(KIT_LEF)/sg13g2_stdcell.lef
+CURRENT_CASE_FACTOR ?= 20
+.PHONY: current-density current-density-case
+current-density:
+	@mkdir -p $(CHECKS)
+	@status=0; \
+	python3 scripts/current_density.py --ir $(SO_PART)/ir --def $(PART_RESULTS)/6_final.def $(DENSITY_LEFS) \
+	  --lef $(KIT_LEF)/RM_IHPSG13_1P_2048x64_c2_bm_bist.lef > $(CHECKS)/current_density_part.log 2>&1 || status=1; \
+	echo "xtc_part:"; cat $(CHECKS)/current_density_part.log; \
+	python3 scripts/current_density.py --ir $(SO_TOP)/ir --def $(TOP_RESULTS)/6_final.def $(DENSITY_LEFS) \
+	  --lef $(KIT_LEF)/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef --lef $(PART_RESULTS)/xtc_part.lef \
+	  > $(CHECKS)/current_density_top.log 2>&1 || status=1; \
+	echo "xtc_top:"; cat $(CHECKS)/current_density_top.log; \
+	exit $$status
+current-density-case:
+	@rm -rf $(CHECKS)/current_density_case; mkdir -p $(CHECKS)/current_density_case
+	@python3 tests/cases/current_density_case.py --ir $(SO_PART)/ir --out $(CHECKS)/current_density_case \
+	  --factor $(CURRENT_CASE_FACTOR)
+	@python3 scripts/current_density.py --ir $(CHECKS)/current_density_case --def $(PART_RESULTS)/6_final.def \
+	  $(DENSITY_LEFS) --lef $(KIT_LEF)/RM_IHPSG13_1P_2048x64_c2_bm_bist.lef \
+	  > $(CHECKS)/current_density_case/check.log 2>&1; status=$$?; tail -3 $(CHECKS)/current_density_case/check.log; \
+	  if [ $$status -eq 1 ] && grep -q '^CURRENT DENSITY FAIL$$' $(CHECKS)/current_density_case/check.log; then \
+	    echo "current density case: the check failed on currents $(CURRENT_CASE_FACTOR) times the partition's, as it must"; \
+	  else echo "current density case: the check did not fail (status $$status)"; exit 1; fi
+
+# Feed points of the top's IR run at both ends of each TopMetal2 strap, from the routed DEF
+.PHONY: power-sources
+power-sources:
+	python3 scripts/power_sources.py $(TOP_RESULTS)/6_final.def TopMetal2 VDD VSS > signoff/xtc_top_power.toml
+
+# Current at each of those feed points in the top's last sign-off run
+.PHONY: feed-currents
+feed-currents:
+	python3 scripts/feed_currents.py signoff/xtc_top_power.toml $(SO_TOP)/ir
 
 # Both levels from their netlists to GDS, then the full sign-off of the partition and of the
 # top, each run whatever the other gave, and the project's own checks on sign-off's

@@ -1,4 +1,4 @@
-include = "signoff/xtc_top.limits.toml"
+include = ["signoff/xtc_top.limits.toml", "signoff/xtc_top_power.toml"]
 design = "design.json"
 # Four partitions make the decks and extraction of the flat top long, so every time-out is doubled
 patience = 2
