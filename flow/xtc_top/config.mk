@@ -81,6 +81,9 @@ export CAP_MARGIN = 20
 # the SRAM's 0.38 ns slew limit at the fast corner, so repairs keep 20% below
 # every slew limit.
 export SLEW_MARGIN = 20
+# Repair can still leave a long net's SRAM input over the SRAM's slew limit,
+# which then gets a buffer beside the pin (sram_pin_buffers.tcl)
+export SRAM_PIN_BUFFER = sg13g2_buf_4
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/antenna_guard.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_global_route.tcl
