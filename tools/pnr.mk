@@ -37,7 +37,7 @@ PLACE_INPUTS = $(addprefix flow/scripts/,port_buffers.tcl post_global_place.tcl 
 CTS_INPUTS = flow/scripts/post_cts.tcl
 PART_ROUTE_INPUTS = $(addprefix flow/scripts/,global_route_layers.tcl post_global_route.tcl antenna_guard.tcl)
 TOP_ROUTE_INPUTS = $(addprefix flow/scripts/,global_route_layers.tcl top_global_route.tcl boundary_antennas.tcl \
-  post_global_route.tcl antenna_guard.tcl)
+  post_global_route.tcl sram_pin_buffers.tcl antenna_guard.tcl)
 FILL_INPUTS = flow/scripts/metal_fill.tcl flow/scripts/fill_to_top_cell.py flow/scripts/layout_fill.py
 PART_FINISH_INPUTS = flow/xtc_part/fill.json flow/xtc_part/layout_fill.json $(FILL_INPUTS)
 TOP_FINISH_INPUTS = $(PART_RESULTS)/6_final.gds flow/xtc_top/fill.json flow/xtc_top/layout_fill.json $(FILL_INPUTS)
