@@ -1,19 +1,19 @@
 name,figure,value
 xtc_part,bench_latency_cycles,17
 xtc_part,bench_symbol_cycles,14339
-xtc_part,cell_area_um2,389642
+xtc_part,cell_area_um2,389548
 xtc_part,core_area_um2,766315
 xtc_part,die_area_um2,2.3373e+06
 xtc_part,excepted_endpoints,1258
 xtc_part,exceptions,12
-xtc_part,hold_slack_ns,0.079894
+xtc_part,hold_slack_ns,0.075321
 xtc_part,max_delays_ns,11.428
 xtc_part,period_ns,11.428
-xtc_part,power_mw,13.5254
-xtc_part,setup_slack_ns,0.702982
+xtc_part,power_mw,13.5188
+xtc_part,setup_slack_ns,0.669078
 xtc_part,synth_cells,21365
 xtc_part,timed_endpoints,12036
-xtc_part,wire_length_um,1.6915e+06
+xtc_part,wire_length_um,1.69109e+06
 xtc_top,bench_latency_cycles,17
 xtc_top,bench_symbol_cycles,14339
 xtc_top,cell_area_um2,246165
