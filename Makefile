@@ -145,7 +145,7 @@ power-sources:
 # Current at each of those feed points in the top's last sign-off run
 .PHONY: feed-currents
 feed-currents:
-	python3 scripts/feed_currents.py signoff/xtc_top_power.toml $(SO_TOP)/ir
+	python3 scripts/feed_currents.py signoff/xtc_top_power.toml $(SO_TOP)/ir doc/feed_currents_table.rst
 
 # Both levels from their netlists to GDS, then the full sign-off of the partition and of the
 # top, each run whatever the other gave, and the project's own checks on sign-off's

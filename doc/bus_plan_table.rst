@@ -14,35 +14,35 @@
      - Worst flat hold ns
    * - broadcast
      - 1204
-     - Metal2 6%, Metal3 23%, Metal4 26%, Metal5 43%, TopMetal1 3%
-     - 1243814
-     - 1063
+     - Metal2 6%, Metal3 22%, Metal4 24%, Metal5 45%, TopMetal1 3%
+     - 1284995
+     - 1121
      - 0
-     - 4.320
-     - 0.217
+     - 3.716
+     - 0.262
    * - normalization
      - 60
-     - Metal2 4%, Metal3 19%, Metal4 30%, Metal5 44%, TopMetal1 3%
-     - 60039
-     - 51
+     - Metal2 3%, Metal3 25%, Metal4 30%, Metal5 38%, TopMetal1 4%
+     - 60562
+     - 53
      - 0
-     - 5.229
-     - 0.298
+     - 5.353
+     - 0.353
    * - return
      - 516
-     - Metal2 3%, Metal3 15%, Metal4 24%, Metal5 54%, TopMetal1 3%
-     - 420412
-     - 277
+     - Metal2 4%, Metal3 19%, Metal4 22%, Metal5 53%, TopMetal1 3%
+     - 398530
+     - 244
      - 0
-     - 6.657
-     - 0.201
+     - 6.925
+     - 0.167
    * - ring
      - 72
-     - Metal2 2%, Metal3 21%, Metal4 16%, Metal5 58%, TopMetal1 3%
-     - 74833
-     - 49
+     - Metal2 2%, Metal3 27%, Metal4 17%, Metal5 52%, TopMetal1 2%
+     - 74933
+     - 50
      - 0
-     - 31.010
-     - 0.554
+     - 31.180
+     - 0.528
 
 Each partition abstract has 475 signal pins.

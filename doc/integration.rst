@@ -42,21 +42,59 @@ west sides, and a TopMetal2 stub from the ring to each strap end is enough.
 ``make chip-trial`` builds exactly that around the abstract (see *Chip-level
 trial*).
 
-In the sustained workload (8 lines, every tone at full rate) sign-off
-measures 57.4 mW for the whole block, which is 47.8 mA in
-each rail. The static drop that sign-off measures, with the block fed over
-all its TopMetal2 straps, is:
+Sign-off measures the static drop at the typical corner (1.20 V, 25 C) in
+the sustained workload (8 lines, every tone at full rate), in which the
+whole block takes 57.3 mW, or 47.8 mA in each rail. The top is fed where
+a chip can feed it, at the centre of each strap's end square, 64 points a
+rail (``signoff/xtc_top_power.toml``, written by ``make power-sources``). The
+partition keeps sign-off's default feed over its TopMetal1 pins, since the
+top's TopMetal2 straps cross those pins every 75.6 um and join them there.
 
-=================== ============= =======================================
-Level               Drop          Share of the 3% budget
-=================== ============= =======================================
-``xtc_part``        0.049%        1.5% (the partition's own grid)
-``xtc_top``         0.041%        1.5% (the top's straps and the band)
-=================== ============= =======================================
+=================== =========================== ============= ==============
+Level               Feed                        Drop          Share of the
+                                                              3% budget
+=================== =========================== ============= ==============
+``xtc_part``        its TopMetal1 pins          0.58 mV,      1.5%
+                                                0.048%
+``xtc_top``         both ends of each TopMetal2 2.07 mV,      1.5%
+                    strap                       0.17%
+=================== =========================== ============= ==============
 
-The block's two shares add up to 0.09%, so nearly all of the 3% is
-left to the chip's grid and bumps, which feed the straps and are not
-counted above.
+These are the worse rail of each level (``VSS`` in the partition, ``VDD`` at
+the top, where ``VSS`` drops 2.01 mV). Each strap end carries 0.17 to 1.87 mA.
+The straps over the middle of the partitions draw the most (1.3 to 1.9 mA
+an end), and those over the band 0.17 to 0.29 mA. The table below gives each
+end (run signoff-6, ``make feed-currents``). The block's shares leave
+nearly all of the 3% to the chip's grid and bumps,
+which feed the strap ends and are not counted above.
+
+.. include:: feed_currents_table.rst
+
+Sign-off does not judge current density. ``make checks`` compares every
+segment and via of both levels' supply grids, with the currents of the same
+IR runs, with the DC limit of its layer in the technology LEF (mA per um of
+width, or per cut). Nothing comes near a limit. The worst shares in run
+signoff-6 are:
+
+========= ============ ============ =========================================
+Layer     Limit        Worst share  Where
+========= ============ ============ =========================================
+Metal1    1 mA/um      10.3%, 9.0%  a cell's supply pin in both levels
+Via1-4    0.4 mA/cut   1.3%, 1.1%   the via stacks on the cell rails
+Metal4    2 mA/um      0.2%, 0.8%   SRAM supply pins
+Metal5    2 mA/um      0.2%, 0.7%   straps over the SRAMs
+TopVia1   1.4 mA/cut   1.0%, 1.7%   TopMetal1 to Metal5
+TopMetal1 15 mA/um     0.0%, 5.0%   the partitions' pins, at the top
+TopVia2   10 mA/cut    n/a, 6.9%    a strap over a partition pin
+TopMetal2 16 mA/um     n/a, 5.3%    a strap near its east end
+========= ============ ============ =========================================
+
+Each share is given for the partition first, then the top.
+
+The worst Metal1 segments run through a cell's own supply pin, where the
+solver injects that cell's current. A level's own feed layer reads almost
+no current in its own run (the partition's TopMetal1), and the partition's
+pins carry their share in the top's run instead.
 
 Clocks
 ------

@@ -207,3 +207,14 @@ short record beside this table.
      - antenna: 125 nets before, 0 after
      - n/a
      - :doc:`antenna-1`
+   * - slew-1
+     - 65f2836 and see record
+     - xtc_top
+     - SRAM 3's read enable over its slew limit; SRAM inputs buffered at the pin
+     - +1.524 before, +1.532 after (sign-off slack check)
+     - 0
+     - +0.058 before, +0.057 after
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`slew-1`

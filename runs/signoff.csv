@@ -16,16 +16,16 @@ xtc_part,timed_endpoints,12036
 xtc_part,wire_length_um,1.69109e+06
 xtc_top,bench_latency_cycles,17
 xtc_top,bench_symbol_cycles,14339
-xtc_top,cell_area_um2,246165
+xtc_top,cell_area_um2,245764
 xtc_top,core_area_um2,1.17355e+07
 xtc_top,die_area_um2,1.18133e+07
 xtc_top,excepted_endpoints,396
 xtc_top,exceptions,10
-xtc_top,hold_slack_ns,0.072054
+xtc_top,hold_slack_ns,0.057435
 xtc_top,max_delays_ns,11.428
 xtc_top,period_ns,11.428
-xtc_top,power_mw,57.4001
-xtc_top,setup_slack_ns,1.33028
-xtc_top,synth_cells,7193
+xtc_top,power_mw,57.327
+xtc_top,setup_slack_ns,1.53161
+xtc_top,synth_cells,7157
 xtc_top,timed_endpoints,12532
-xtc_top,wire_length_um,3.90587e+06
+xtc_top,wire_length_um,3.50654e+06

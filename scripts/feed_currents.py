@@ -5,7 +5,9 @@ The IR run feeds each point at the grid node nearest to it on its layer. That no
 current is the sum of the segments of sign-off's NET.current.csv that end on it, since
 every current flows away from a feed. A point with no node within SNAP um stops the run.
 
-Usage: feed_currents.py SOURCES.toml IR_DIR
+Usage: feed_currents.py SOURCES.toml IR_DIR [TABLE.rst]
+
+With TABLE.rst it also writes the currents of both ends of each strap as a table.
 """
 
 import csv
@@ -18,8 +20,9 @@ SNAP = 5.0
 
 
 def main():
-    if len(sys.argv) != 3:
+    if len(sys.argv) not in (3, 4):
         sys.exit(__doc__)
+    straps = []
     with open(sys.argv[1], "rb") as f:
         sources = tomllib.load(f)["power"]["sources"]
     for net, points in sources.items():
@@ -43,8 +46,26 @@ def main():
         print(f"{net}: {len(points)} feed points, {sum(currents) * 1e3:.2f} mA in all, "
               f"{min(currents) * 1e3:.3f} to {max(currents) * 1e3:.3f} mA a point, "
               f"nodes at most {max(feed[4] for feed in feeds):.2f} um from the points")
+        ends = defaultdict(dict)
         for layer, x, y, current, distance in feeds:
-            print(f"  {net} {layer} ({x:.3f}, {y:.3f}) {current * 1e3:.3f} mA")
+            ends[y][x] = current
+        for y, pair in ends.items():
+            if len(pair) != 2:
+                sys.exit(f"{net}: the strap at y = {y} has {len(pair)} feed points, not one at each end")
+            west, east = (pair[x] for x in sorted(pair))
+            straps.append((y, net, west, east))
+    if len(sys.argv) == 4:
+        write_table(sys.argv[3], sorted(straps))
+
+
+def write_table(path, rows):
+    lines = [".. Written by scripts/feed_currents.py (make feed-currents) from the top's last",
+             "   sign-off run; not edited by hand.", "", ".. list-table::", "   :header-rows: 1", "",
+             "   * - Strap centre y um", "     - Net", "     - West end mA", "     - East end mA"]
+    for y, net, west, east in rows:
+        lines += [f"   * - {y:.2f}", f"     - ``{net}``", f"     - {west * 1e3:.3f}", f"     - {east * 1e3:.3f}"]
+    with open(path, "w") as f:
+        f.write("\n".join(lines) + "\n")
 
 
 if __name__ == "__main__":

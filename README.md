@@ -118,8 +118,8 @@ OpenROAD-flow-scripts, the IHP SG13G2 kit under `$PDK_ROOT`, and the
 | `make bench` | the testbench runs on the RTL |
 | `make synth-part synth-top` | synthesis of each level |
 | `make place-part place-top` | floorplan, scan and placement of each level |
-| `make signoff` | both levels from the RTL to GDS with fill, sign-off of the partition and the top, then `make checks` on sign-off's netlists and parasitics (about 2 h on 8 cores with nothing else running; a top sign-off needs about 30 GB of memory); `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
-| `make checks` | flat timing, clock insertion and arrival at the port registers, scan shift, four-state, layout targets, bus plan, antennas across partition edges |
+| `make signoff` | both levels from the RTL to GDS with fill, sign-off of the partition and the top, then `make checks` on sign-off's netlists and parasitics (about 3 h on 8 cores with nothing else running, most of it the top's DRC; a top sign-off needs about 30 GB of memory); `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
+| `make checks` | flat timing, clock insertion and arrival at the port registers, scan shift, four-state, layout targets, bus plan, antennas across partition edges, supply current density of both levels (and a scaled copy that it must fail) |
 | `make release` | sign-off's release bars on both levels, after `make signoff` and a committed record |
 | `make signoff-density` | the top's DRC with the kit's density rules (`signoff/xtc_top_density.toml`) |
 | `make handoff` | the hand-off views of both levels in `build/handoff`, from the layouts and sign-off runs of `make signoff` (see [doc/integration.rst](doc/integration.rst)) |
@@ -127,6 +127,9 @@ OpenROAD-flow-scripts, the IHP SG13G2 kit under `$PDK_ROOT`, and the
 | `make chip-trial` | the top's abstract from `make handoff` placed in a die, its supply straps joined to a ring and every signal pin routed by the router at chip level |
 | `make fill-bound` | flat timing with every capacitance raised by half, a bound on what the fill could take |
 | `make antenna-case` | the antenna check on a small GDS that it must fail (a landing check) |
+| `make antenna-guard GUARD_DB=FILE` | the route stage's antenna guard on any routed database |
+| `make power-sources` | writes the top's IR feed points, both ends of each TopMetal2 strap, into `signoff/xtc_top_power.toml` |
+| `make feed-currents` | the current at each of those feed points in the top's last sign-off run |
 | `make images` | the layout pictures in `doc/images/` |
 
 `build/` is a link to a folder under `/var/cache`, made by hand. Stages run
