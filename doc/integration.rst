@@ -111,7 +111,7 @@ with the final parasitics and the derates of the constraints (early derate
 for the earliest, late for the latest). The chip's tree should place the
 FFT cluster's and the demapper's launch and capture registers near the mean
 of ``fft_*`` and ``dmp_*``. Figures are from ``make clock-arrival`` in
-the closure run signoff-5 under ``runs/``.
+the closure run signoff-6 under ``runs/``.
 
 .. list-table:: Clock arrival in ns after the rising edge at the clock pin
    :header-rows: 1
@@ -128,48 +128,48 @@ the closure run signoff-5 under ``runs/``.
    * - ``fft_*``
      - ``clk``
      - 317
-     - 2.157
-     - 3.015
-     - 3.195
-     - 0.862
-     - 1.210
-     - 1.282
+     - 1.934
+     - 2.988
+     - 3.219
+     - 0.784
+     - 1.227
+     - 1.303
    * - ``dmp_*``
      - ``clk``
      - 270
-     - 2.127
-     - 2.943
-     - 3.150
-     - 0.865
-     - 1.200
-     - 1.273
+     - 2.031
+     - 2.971
+     - 3.158
+     - 0.825
+     - 1.213
+     - 1.289
    * - ``ring_*``
      - ``ring_clk``
      - 90
-     - 2.126
-     - 2.240
-     - 2.354
-     - 0.890
-     - 0.940
-     - 0.992
+     - 2.101
+     - 2.217
+     - 2.336
+     - 0.864
+     - 0.915
+     - 0.968
    * - ``scan_*``
      - ``clk``
      - 10
-     - 2.808
-     - 3.041
-     - 3.229
-     - 1.145
-     - 1.237
-     - 1.311
+     - 2.840
+     - 3.067
+     - 3.264
+     - 1.170
+     - 1.241
+     - 1.306
    * - ``scan_*``
      - ``ring_clk``
      - 10
-     - 2.128
-     - 2.283
-     - 2.428
-     - 0.893
-     - 0.954
-     - 1.012
+     - 2.108
+     - 2.232
+     - 2.363
+     - 0.871
+     - 0.932
+     - 0.998
 
 Port timing
 -----------
@@ -220,7 +220,7 @@ opens every clock gate. For scan shift and capture the tester holds
 There are ten scan chains, one per clock in the top and in each partition.
 Each chain shifts on the rising edge of its clock. The lengths below were
 traced in the final netlists and shifted through in the simulator by
-``make scan-shift`` (signoff-5).
+``make scan-shift`` (signoff-6).
 
 .. list-table::
    :header-rows: 1
@@ -334,18 +334,34 @@ then read short of hold, and outputs short of setup, by about the clock
 insertion delay. The difference between the two sides is what the check
 measures.
 
-On the release build the view is within 14 ps of flat timing for setup
-(pessimistic) and within 18 ps for hold at ``fft_*``, ``dmp_*`` and
-``ring_*``. At ``scan_*`` the view reads hold 56 ps better than flat
-timing at the slow corner and 4 ps better at the fast corner, so the chip
-should keep 60 ps of hold margin on the scan ports when it times against
-the view. The cause is ``scan_in[0]``, whose buffer at the pin was removed
-by the timing repair after the clock tree. The port drives a buffer 1.26 mm
-away over 0.27 pF, which the view can only hold as a lumped pin
-capacitance, so the chip's driver is slower in the view than on the real
-wire (run portnet-1). The ``ring_*`` setup figures differ by 0.8 to 2.4 ns because the
-view, written with ``test_mode`` free, also holds the resets' bypass paths.
-The table is in the run record release-2.
+On the build of release 1.0.1 the view is pessimistic against flat timing
+in every port group at both corners, and the check reports 0 figures where
+the view is optimistic (run release-3):
+
+.. code-block:: text
+
+   slow corner   Setup: View    Flat    Diff    Hold: View    Flat    Diff
+   fft_*               1.156   1.173  -0.017        -2.541  -2.527  -0.014
+   dmp_*               0.710   0.727  -0.017        -2.170  -2.157  -0.013
+   ring_*              7.162  10.100  -2.938        -1.314  -1.296  -0.018
+   scan_*             -1.229  -1.206  -0.023        -1.407  -1.394  -0.013
+
+   fast corner
+   fft_*               3.685   3.695  -0.010        -1.112  -1.102  -0.010
+   dmp_*               3.536   3.546  -0.010        -0.903  -0.894  -0.009
+   ring_*              9.844  10.930  -1.086        -0.618  -0.605  -0.014
+   scan_*              2.775   2.787  -0.012        -0.688  -0.680  -0.008
+
+Release 1.0's view read hold 56 ps better than flat timing at ``scan_*``
+(slow corner; 4 ps at the fast corner). There the timing repair after the
+clock tree had removed the buffer at ``scan_in[0]``, so the port drove a
+buffer 1.26 mm away over 0.27 pF, which a view can only hold as a lumped
+pin capacitance (run portnet-1). Since 1.0.1 the net from each port to its
+buffer is held through timing repair, and the buffers stand within 42 um of
+the west and east pins (run antenna-1), so the scan ports' hold now reads
+13 ps (slow) and 8 ps (fast) pessimistic. The ``ring_*`` setup figures
+differ by 1.1 to 2.9 ns because the view, written with ``test_mode`` free,
+also holds the resets' bypass paths.
 
 Fill and density
 ----------------
@@ -376,11 +392,12 @@ keeps at least 0.5 um from every wire, and a floating fill shape couples a
 wire to its neighbours through its own capacitance, so it adds far less
 than its area suggests. As a bound, ``make fill-bound`` times both levels
 flat with every capacitance raised by half: setup across both levels
-then falls from +0.702 ns to -0.694 ns, inside the partition, while the band
-buses keep +1.86 ns (broadcast), +3.01 ns (normalization) and +5.03 ns
-(returns) at the slow corner, and hold rises everywhere. With a fifth more
-capacitance, a more likely figure for floating fill at these distances,
-setup stays at +0.403 ns and the broadcast at +3.34 ns (run release-1).
+then falls from +0.668 ns to -0.362 ns (total -18.6 ns), while the band
+buses keep +0.93 ns (broadcast), +3.27 ns (normalization) and +5.58 ns
+(returns) at the slow corner, and hold at the fast corner stays at
++0.076 ns. With a fifth more capacitance, a more likely figure for
+floating fill at these distances, setup stays at +0.324 ns and the
+broadcast at +2.59 ns (run release-3).
 
 The kit's density rules, run by sign-off on the top's GDS
 (``make signoff-density``, run density-2), give these global densities:
@@ -425,8 +442,8 @@ every strap, and routes one chip pin to each of the 603 signal pins with
 the same tracks and layer settings as the top's flow. It fails when a strap
 end is not joined to the ring, when global routing overflows, when the
 router or its checker finds a violation, or when a net is left open. On
-the release build all 128 strap ends were joined and the 603 nets routed
-with 0 violations and 0 opens (run release-2).
+the build of release 1.0.1 all 128 strap ends were joined and the 603 nets
+routed with 0 violations and 0 opens (run release-3).
 
 Without the cuts at the strap ends, each of the 64 straps gives one short
 against the TopMetal2 obstruction, which is how the trial first failed.
@@ -447,11 +464,15 @@ long wires should do the same at its level.
 
 The top's abstract carries antenna areas on every signal pin: the gate
 area and the largest ratio inside the block on inputs, the diffusion area
-on outputs. 168 inputs have no diffusion area inside the block. In the
-chip-level trial, whose ports have no driver, 65 of those nets (62
-``fft_data`` bits, two ``scan_in`` and one ``ring_in_data``) broke the
-cumulative ratio of 200 on their chip wire, so the chip's antenna repair
-must run on the nets into this block.
+on outputs. Since 1.0.1 none of the 326 inputs has diffusion area inside
+the block: each input's net inside is a short wire to its port buffer and
+needs no diode (in 1.0, 158 inputs had diffusion area, from the router's
+diodes on their long pin nets). In
+the chip-level trial, whose ports have no driver, 9 nets broke the
+cumulative ratio of 200 on their chip wire (``fft_data`` bits 60, 103, 151,
+152, 287, 293 and 296, ``ring_in_frame`` and ``scan_en``; 65 nets in 1.0),
+so the chip's antenna repair must run on the nets into this block
+(run release-3).
 
 Open items
 ----------
@@ -460,7 +481,4 @@ Open items
   the chip's fill must make up (see *Fill and density*).
 - Sign-off's parasitics leave the fill out; ``make fill-bound`` gives the
   bound above.
-- The timing views of release 1.0 hold up to 56 ps of hold optimism at
-  ``scan_in[0]`` (see *Hand-off views*). The flow now keeps each port's
-  net to its buffer, which removes it, but those layouts are not yet
-  signed off.
+

@@ -218,3 +218,25 @@ short record beside this table.
      - n/a
      - n/a
      - :doc:`slew-1`
+   * - signoff-6
+     - 7e8bc6a
+     - both
+     - ``make signoff`` from a clean checkout (``--record``)
+     - +0.669 (part), +1.532 (top), +0.668 flat
+     - 0
+     - +0.075, +0.057, +0.075 flat
+     - n/a
+     - 0 (both, extra rules included)
+     - 389,548 (part), 245,764 (top)
+     - :doc:`signoff-6`
+   * - release-3
+     - f6fa05c
+     - both
+     - release 1.0.1: release bars, hand-off, view check, chip-level trial, fill bound
+     - +0.669 (part), +1.532 (top)
+     - 0
+     - +0.075, +0.057
+     - 0 (chip trial)
+     - 0 (both)
+     - 389,548 (part), 245,764 (top)
+     - :doc:`release-3`

@@ -14,35 +14,70 @@ SRAMs, on a 4.86 x 2.43 mm die.
 ## Targets and results
 
 The RTL is frozen (see the specification, *Floorplan*). Figures come from
-`make signoff` in a clean checkout of commit `05ec2d8` (run signoff-5),
+`make signoff` in a clean checkout of commit `7e8bc6a` (run signoff-6),
 where sign-off passed the partition and then the top (SIGNOFF PASS each),
 and from the project's own checks on sign-off's netlists and parasitics of
-that build. The release bars of both levels passed on the same layouts in
-a clean checkout of `4aeca5e` (run release-2), which adds only hand-off
-scripts. Runs are recorded in [runs/](runs/README.rst).
+that build. The release bars of both levels, the hand-off, the view check
+and the chip-level trial passed on the same layouts in a clean checkout of
+`f6fa05c` (run release-3), which adds only the record, documents and the
+table writer of `make feed-currents`.
+Runs are recorded in [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Latency, accepting edge to demapper take | 23 cycles | 17 on every tone, RTL and both final netlists | bench `test=workload`, sign-off gatesim, signoff-5 |
-| 1,024-tone symbol at full rate | 21,875 cycles | 14,339 (RTL and final netlist) | bench `test=workload`, signoff-5 |
-| Setup, slow corner, 5% OCV, 0.35 ns uncertainty | 0 ns | partition +0.703 ns, top +1.330 ns, flat across both levels +0.702 ns | signoff-5, `make flat-timing` |
-| Hold, fast corner, 50 ps uncertainty | 0 ns | partition +0.080 ns, top +0.072 ns, flat +0.072 ns | signoff-5, `make flat-timing` |
-| Clock insertion, every flop and SRAM of both levels | 5.1 ns | 3.302 ns (`clk`), 2.428 ns (`ring_clk`) | signoff-5, `make clock-insertion` |
-| Clock spread across both levels | 0.7 ns | 0.525 ns (`clk`), 0.302 ns (`ring_clk`) | signoff-5, `make clock-insertion` |
-| Die area, top | 11,813,300 um2 | 11,813,299 um2 (4,860.72 x 2,430.36 um) | signoff-5, goals |
-| Die area, partition | 2,337,336 um2 | 2,337,296 um2 (2,415.36 x 967.68 um) | signoff-5, goals |
-| Partition utilization (cells over core less SRAMs and keep-outs) | 52% | 50.3% routed | signoff-5, `make layout-check` |
-| Channels between partitions | 30 um | 30.00 um | `make layout-check` |
-| Band height | at least 460 um | 495.0 um | `make layout-check` |
-| Static IR drop, partition share | 1.5% | 0.049% | signoff-5 |
-| Static IR drop, top share | 1.5% | 0.041% | signoff-5 |
-| Partition DRC, LVS, antennas, router | 0 | 0, clean, 0, 0 | signoff-5 (DRC with extra rules), release-2 |
-| Top DRC, LVS, antennas, router | 0 | 0, clean, 0, 0 | signoff-5 (DRC with extra rules), release-2 |
-| Every signal port on its own buffer | every port | 601 of 601 (top), also with changed partition views | sign-off electrical, portbuf-1 |
-| Antennas across partition edges, top GDS (diode counted where joined) | 0 | 0 markers | signoff-5, `make antenna` |
-| Density, 800 um windows, 25% of each metal | 0 windows under | 0 (top GDS with the four partitions) | density-2 |
-| Density, global minima | Activ 35%, metals 35% or 25% | Activ 32.35% (chip to close), every metal met | density-2 |
-| Partition size | 18,000 cells (estimate) | 21,365 after synthesis, 25,670 placed | signoff-5 |
+| Latency, accepting edge to demapper take | 23 cycles | 17 on every tone, RTL and both final netlists | bench `test=workload`, sign-off gatesim, signoff-6 |
+| 1,024-tone symbol at full rate | 21,875 cycles | 14,339 (RTL and final netlist) | bench `test=workload`, signoff-6 |
+| Setup, slow corner, 5% OCV, 0.35 ns uncertainty | 0 ns | partition +0.669 ns, top +1.532 ns, flat across both levels +0.668 ns | signoff-6, `make flat-timing` |
+| Hold, fast corner, 50 ps uncertainty | 0 ns | partition +0.075 ns, top +0.057 ns, flat +0.075 ns | signoff-6, `make flat-timing` |
+| Clock insertion, every flop and SRAM of both levels | 5.1 ns | 3.343 ns (`clk`), 2.363 ns (`ring_clk`) | signoff-6, `make clock-insertion` |
+| Clock spread across both levels | 0.7 ns | 0.597 ns (`clk`), 0.263 ns (`ring_clk`) | signoff-6, `make clock-insertion` |
+| Die area, top | 11,813,300 um2 | 11,813,299 um2 (4,860.72 x 2,430.36 um) | signoff-6, goals |
+| Die area, partition | 2,337,336 um2 | 2,337,296 um2 (2,415.36 x 967.68 um) | signoff-6, goals |
+| Partition utilization (cells over core less SRAMs and keep-outs) | 52% | 50.3% routed | signoff-6, `make layout-check` |
+| Channels between partitions | 30 um | 30.00 um | signoff-6, `make layout-check` |
+| Band height | at least 460 um | 495.0 um | signoff-6, `make layout-check` |
+| Static IR drop, partition share (fed over its TopMetal1 pins) | 1.5% | 0.048% (VSS, 0.58 mV) | signoff-6 |
+| Static IR drop, top share (fed at both ends of its 64 TopMetal2 straps) | 1.5% | 0.17% (VDD 2.07 mV, VSS 2.01 mV) | signoff-6 |
+| Supply current density, worst share of the technology's DC limit | 100% | partition 10.3%, top 9.0% (VSS Metal1) | signoff-6, `make current-density` |
+| Partition DRC, LVS, antennas, router | 0 | 0, clean, 0, 0 | signoff-6 (DRC with extra rules), release-3 |
+| Top DRC, LVS, antennas, router | 0 | 0, clean, 0, 0 | signoff-6 (DRC with extra rules), release-3 |
+| Every signal port on its own buffer | every port | 601 of 601 (top; sign-off: 0 ports meet logic without a buffer), each port's net held to its buffer, west and east buffers within 42 um of their pins | signoff-6 electrical, portbuf-1, antenna-1 |
+| Timing view against flat timing, by port group | not optimistic | 0 figures optimistic; hold 8 to 18 ps pessimistic | release-3, `make view-check` |
+| Antennas across partition edges, top GDS (diode counted where joined) | 0 | 0 markers | signoff-6, `make antenna` |
+| Density, 800 um windows, 25% of each metal | 0 windows under | 0 (top GDS of 1.0 with the four partitions) | density-2 |
+| Density, global minima | Activ 35%, metals 35% or 25% | Activ 32.35% (chip to close), every metal met (top GDS of 1.0) | density-2 |
+| Partition size | 18,000 cells (estimate) | 21,365 after synthesis, 25,670 placed | signoff-6 |
+
+## Release 1.0.1
+
+Release 1.0.1 is commit `f6fa05c`. Its layouts are those of signoff-6, a
+clean `make signoff SIGNOFF_FLAGS=--record` of `7e8bc6a` that passed both
+levels and every own check; `f6fa05c` adds that record, documents and the
+table writer of `make feed-currents`, and changes no input of a layout or
+of sign-off. In a clean checkout of `f6fa05c` the release bars of both
+levels, `make handoff`, `make view-check` and `make chip-trial` passed on
+those layouts (release-3). GDS SHA-256: partition `2d3007fe...`
+(unchanged since `3166a3f`), top `4c99d9b1...`.
+
+Changes since 1.0, none in the RTL, the outline, the pins or the
+partition's layout:
+
+- Each port's net to its buffer is held through timing repair
+  (`5092a46`), which removes the timing view's hold optimism at the scan
+  ports (portnet-1; release-3 shows every figure pessimistic).
+- Error SRAMs 1 and 2 stand 40 um off the die's east and west edges, so
+  that the port buffers legalize beside their pins; the held pin nets had
+  broken the antenna rule on 125 nets (antenna-1). The route stage of both
+  levels now stops on any antenna violation that the router leaves.
+- SRAM inputs that the timing repair leaves over their slew limit are
+  buffered at the pin after routing, with a guard that stops the flow on
+  any left (slew-1).
+- The top's IR drop is taken with the supply fed only at both ends of its
+  64 TopMetal2 straps (`signoff/xtc_top_power.toml`, `make
+  power-sources`), where the chip joins them; `make feed-currents` gives
+  the current at each strap end.
+- `make checks` judges supply current density at both levels against the
+  technology LEF's DC limits (`make current-density`).
 
 ## Release 1.0
 
@@ -50,19 +85,8 @@ Release 1.0 is commit `4aeca5e`: the RTL, constraints, flow and sign-off
 configuration whose clean checkout passed `make signoff` at both levels
 (signoff-5, at `05ec2d8`, which differs only in hand-off scripts), and
 whose layouts, the same files, passed the release bars at both levels in a
-second clean checkout (release-2). `make handoff` builds its views (GDS
-with fill, LEF, Liberty at three corners, netlists, SPEF, SDC and a
-manifest) from the sign-off build, and `make chip-trial` routes the top's
-abstract at chip level; see [doc/integration.rst](doc/integration.rst).
-Open in 1.0: Activ's global density is left to the chip's fill, sign-off's
-parasitics leave the fill out, and the top's timing view reads hold 56 ps
-better than flat timing at `scan_in[0]` (below).
-
-Commits after `4aeca5e` change no layout except `5092a46`, which keeps each
-port's net to its buffer through timing repair and so removes the view's
-hold optimism at `scan_in[0]` (run portnet-1). Its layouts were built and
-timed but not signed off. `bf9a5c7` makes `make signoff` run the own
-checks on sign-off's files, which it had not done (signoff-5).
+second clean checkout (release-2). Its timing view of the top read hold
+56 ps better than flat timing at `scan_in[0]`, which 1.0.1 removes.
 
 ## What is closed and what is open
 
@@ -81,28 +105,27 @@ the bus plan and the partition port budgets
 ([doc/plan.rst](doc/plan.rst)); the hand-off views, with the top's
 supply strap ends open to the chip's grid, the chip-level trial of the
 top's abstract, and the integration notes; one clean `make signoff`
-passing both levels; release 1.0.
+passing both levels; the antenna guard at the route stage of both levels;
+the top's IR drop fed at its strap ends, and the supply current density of
+both levels; releases 1.0 and 1.0.1.
 
 Open:
 
-- Sign-off and release bars of the layouts of `5092a46` (about 4 h of
-  sign-off and 1 h of release bars for the top alone).
-- Density: Activ's global minimum (32.35% against 35%) is left to the
-  chip's fill, since the rows are full of cells and no fill may go over a
-  cell; the top's density rules stay off in `signoff/xtc_top.toml` with
-  that reason, and `signoff/xtc_top_density.toml` runs them.
+- Density: Activ's global minimum (32.35% against 35% on 1.0's top GDS, density-2) is left to
+  the chip's fill, since the rows are full of cells and no fill may go
+  over a cell; the top's density rules stay off in `signoff/xtc_top.toml`
+  with that reason, and `signoff/xtc_top_density.toml` runs them.
 - Sign-off's parasitics leave all fill out. With every capacitance 20%
-  higher, flat setup stays at +0.403 ns; at 50% higher it fails inside the
-  partition (-0.694 ns) while the band buses keep +1.86 ns (`make
-  fill-bound`, release-1, same layouts).
-- The top's Liberty view of 1.0 reads hold 56 ps better than flat timing
-  at `scan_in[0]` (slow corner, 4 ps at the fast corner). Timing repair had
-  removed the port's buffer, so the port drives 0.27 pF of wire, which a
-  Liberty view holds as a lumped capacitance (portnet-1). The fix is in
-  `5092a46`, whose layouts are not yet signed off.
-- In the chip-level trial, 65 nets into the top's inputs break the antenna
-  ratio when their chip wire has no driver, so the chip's antenna repair
-  must cover them.
+  higher, flat setup stays at +0.324 ns; at 50% higher it fails by 0.362
+  ns while the broadcast buses keep +0.93 ns (`make fill-bound`,
+  release-3, same layouts).
+- In the chip-level trial, 9 nets into the top's inputs break the antenna
+  ratio when their chip wire has no driver (65 in 1.0), so the chip's
+  antenna repair must cover them.
+- The buffers of the south pins (clocks, resets, ring and scan) stand 21
+  to 226 um up the 30 um channel between the south partitions, on Metal2
+  to Metal4; they break no rule, and the view check finds their ports
+  pessimistic (antenna-1, release-3).
 
 Nothing stands in `signoff/pending`.
 
@@ -118,7 +141,7 @@ OpenROAD-flow-scripts, the IHP SG13G2 kit under `$PDK_ROOT`, and the
 | `make bench` | the testbench runs on the RTL |
 | `make synth-part synth-top` | synthesis of each level |
 | `make place-part place-top` | floorplan, scan and placement of each level |
-| `make signoff` | both levels from the RTL to GDS with fill, sign-off of the partition and the top, then `make checks` on sign-off's netlists and parasitics (about 3 h on 8 cores with nothing else running, most of it the top's DRC; a top sign-off needs about 30 GB of memory); `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
+| `make signoff` | both levels from the RTL to GDS with fill, sign-off of the partition and the top, then `make checks` on sign-off's netlists and parasitics (about 5 h on 8 cores in signoff-6, 3 h 13 min of it the top's sign-off, mostly its DRC; a top sign-off needs about 30 GB of memory); `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
 | `make checks` | flat timing, clock insertion and arrival at the port registers, scan shift, four-state, layout targets, bus plan, antennas across partition edges, supply current density of both levels (and a scaled copy that it must fail) |
 | `make release` | sign-off's release bars on both levels, after `make signoff` and a committed record |
 | `make signoff-density` | the top's DRC with the kit's density rules (`signoff/xtc_top_density.toml`) |
