@@ -400,7 +400,8 @@ floating fill at these distances, setup stays at +0.324 ns and the
 broadcast at +2.59 ns (run release-3).
 
 The kit's density rules, run by sign-off on the top's GDS
-(``make signoff-density``, run density-2), give these global densities:
+(``make signoff-density``, run density-3 on the layouts of release 1.0.1),
+give these global densities:
 
 .. list-table::
    :header-rows: 1
@@ -413,16 +414,16 @@ The kit's density rules, run by sign-off on the top's GDS
      - 32.35%
    * - GatPoly
      - 15%
-     - 19.47%
+     - 19.46%
    * - Metal1 to Metal3
      - 35%
-     - 36.32%, 36.01%, 37.31%
+     - 36.33%, 36.03%, 37.29%
    * - Metal4, Metal5
      - 35%
-     - 42.31%, 40.56%
+     - 42.50%, 40.21%
    * - TopMetal1, TopMetal2
      - 25%
-     - 34.79%, 36.25%
+     - 35.00%, 36.25%
 
 Every 800 um window passes on every metal. Only Activ's global minimum is
 missed: the rows are full of cells, and the cells that fill their gaps carry

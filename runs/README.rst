@@ -240,3 +240,25 @@ short record beside this table.
      - 0 (both)
      - 389,548 (part), 245,764 (top)
      - :doc:`release-3`
+   * - density-3
+     - f6fa05c
+     - xtc_top
+     - sign-off's density rules on the layouts of release 1.0.1
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - AFil.g only; 0 windows under
+     - n/a
+     - :doc:`density-3`
+   * - signoff-7
+     - f6fa05c
+     - both
+     - ``make signoff`` of release 1.0.1 from a clean checkout, record judged
+     - +0.669 (part), +1.532 (top), +0.668 flat
+     - 0
+     - +0.075, +0.057, +0.075 flat
+     - n/a
+     - 0 (both, extra rules included)
+     - 389,548 (part), 245,764 (top)
+     - :doc:`signoff-7`

@@ -20,7 +20,8 @@ and from the project's own checks on sign-off's netlists and parasitics of
 that build. The release bars of both levels, the hand-off, the view check
 and the chip-level trial passed on the same layouts in a clean checkout of
 `f6fa05c` (run release-3), which adds only the record, documents and the
-table writer of `make feed-currents`.
+table writer of `make feed-currents`, and a clean `make signoff` of
+`f6fa05c` gave the same layouts and figures (run signoff-7).
 Runs are recorded in [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Run |
@@ -44,8 +45,8 @@ Runs are recorded in [runs/](runs/README.rst).
 | Every signal port on its own buffer | every port | 601 of 601 (top; sign-off: 0 ports meet logic without a buffer), each port's net held to its buffer, west and east buffers within 42 um of their pins | signoff-6 electrical, portbuf-1, antenna-1 |
 | Timing view against flat timing, by port group | not optimistic | 0 figures optimistic; hold 8 to 18 ps pessimistic | release-3, `make view-check` |
 | Antennas across partition edges, top GDS (diode counted where joined) | 0 | 0 markers | signoff-6, `make antenna` |
-| Density, 800 um windows, 25% of each metal | 0 windows under | 0 (top GDS of 1.0 with the four partitions) | density-2 |
-| Density, global minima | Activ 35%, metals 35% or 25% | Activ 32.35% (chip to close), every metal met (top GDS of 1.0) | density-2 |
+| Density, 800 um windows, 25% of each metal | 0 windows under | 0 (top GDS with the four partitions) | density-3 |
+| Density, global minima | Activ 35%, metals 35% or 25% | Activ 32.35% (chip to close), every metal met | density-3 |
 | Partition size | 18,000 cells (estimate) | 21,365 after synthesis, 25,670 placed | signoff-6 |
 
 ## Release 1.0.1
@@ -56,8 +57,11 @@ levels and every own check; `f6fa05c` adds that record, documents and the
 table writer of `make feed-currents`, and changes no input of a layout or
 of sign-off. In a clean checkout of `f6fa05c` the release bars of both
 levels, `make handoff`, `make view-check` and `make chip-trial` passed on
-those layouts (release-3). GDS SHA-256: partition `2d3007fe...`
-(unchanged since `3166a3f`), top `4c99d9b1...`.
+those layouts (release-3). A clean `make signoff` of `f6fa05c` itself,
+compared with that record, then gave SIGNOFF PASS at both levels (record
+17 of 17 each), the same GDS and every own check passed (signoff-7). GDS
+SHA-256: partition `2d3007fe...` (unchanged since `3166a3f`), top
+`4c99d9b1...`.
 
 Changes since 1.0, none in the RTL, the outline, the pins or the
 partition's layout:
@@ -111,7 +115,7 @@ both levels; releases 1.0 and 1.0.1.
 
 Open:
 
-- Density: Activ's global minimum (32.35% against 35% on 1.0's top GDS, density-2) is left to
+- Density: Activ's global minimum (32.35% against 35%, density-3) is left to
   the chip's fill, since the rows are full of cells and no fill may go
   over a cell; the top's density rules stay off in `signoff/xtc_top.toml`
   with that reason, and `signoff/xtc_top_density.toml` runs them.
