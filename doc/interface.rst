@@ -182,11 +182,17 @@ Node 0 (top level):
 Address             Name    Access Contents
 =================== ======= ====== ===============================================
 0x0000              ID      R      0x5854_4300
-0x0001              CONTROL W      bit 0: 1 starts clearing the four error memories
-0x0002              STATUS  R      bit 0: clearing in progress
+0x0001              CONTROL W      bit 0: 1 starts clearing the four error memories;
+                                   bit 1: 1 arms a snapshot; bit 2: 1 with bit 1
+                                   clear releases it (release 1.1)
+0x0002              STATUS  R      bit 0: clearing in progress; bits 2:1: snapshot
+                                   state, 0 off, 1 armed, 2 capturing, 3 held
+                                   (release 1.1; 0 in release 1.0.1)
 0x2000 to 0x3FFF    ERRORS  R      address bits 12:11 partition ``p``, 10:1 tone,
                                    0 lane (0 = line ``2p``); data ``{eI, eQ}`` of
-                                   the last sync tone of that index
+                                   the last sync tone of that index that was
+                                   written (every one in state off, only the
+                                   captured symbol's in a snapshot)
 =================== ======= ====== ===============================================
 
 Node ``p+1`` (partition ``p``):
@@ -226,7 +232,8 @@ check of a frame start            for the next one
 Ring write to a coefficient of a  Applied after that tone's write-back, so the
 line-tone in flight               ring's value stands; a tone accepted after
                                   the write reads the ring's value
-CONTROL write during clearing     Clearing starts again from the first word
+CONTROL write with bit 0 set      Clearing starts again from the first word
+during clearing
 Ring read of a coefficient of a   Returns the word before or after the update
 line-tone in flight               (order free)
 STEP or PILOT write during        Tones accepted before the write packet's
@@ -258,4 +265,55 @@ reset                             the reset is still running in the core,
                                   0x01 once it has finished
 Access that ends as the core      Its fetch returns 0x01 or 0x03 (order free)
 reset starts
+Arm while a sync symbol is being  No further tone of that symbol is written
+written (snapshot off)            from the arm on; that symbol is not the one
+                                  captured (its first tone was seen before
+                                  the arm), the next sync symbol is
+Arm while armed                   Stays armed; nothing changes
+Arm while capturing               Back to armed: the rest of the symbol being
+                                  captured is not written, and the next sync
+                                  symbol to start is captured whole
+Arm while held                    Armed again; the held words stay until the
+                                  next sync symbol's tones overwrite them
+Release while capturing           Off: the rest of that symbol's tones are
+                                  written, as every sync tone is in off
+Release while armed or held       Off; sync tones are written from the next
+                                  one seen
+CONTROL write of 0x3 (clear and   Clearing starts and the state becomes armed;
+arm), in any state                a sync symbol whose first tone is seen
+                                  before the clearing ends is not captured, so
+                                  after held every word holds the captured
+                                  error or 0
+Arm during clearing               Armed; clearing runs on to its end, and the
+                                  first sync symbol to start after it is
+                                  captured
+Release during clearing           Off; clearing runs on, and the tones meet it
+                                  as in *Tones during clearing*
+Clear while armed                 The memories are cleared and the state stays
+                                  armed; the first sync symbol to start after
+                                  the clearing ends is captured
+Clear while capturing             Back to armed: the memories are cleared, and
+                                  the first sync symbol to start after the
+                                  clearing ends is captured whole
+Clear while held                  The held words are cleared to 0 and the state
+                                  stays held until the host arms or releases
+Ring read of ERRORS while         Returns the word before or after a write of
+capturing                         that index (order free), as in off
+Ring read of ERRORS while held    Returns the captured symbol's word, or the
+                                  older word at an index the symbol did not
+                                  carry; nothing changes it but a clearing
+Snapshot request or clearing at   The tone is judged, and written or not, in
+the return edge of a tone         the state before the edge; the state after
+                                  the edge is the one the request sets
+STATUS read while the state       Returns the state before or after the change
+changes                           (order free)
+Core reset alone, in any          Off, writing every sync symbol; the last
+snapshot state                    accepted tone is forgotten, so the first
+                                  tone after the reset starts a symbol, which
+                                  is never captured; the memories keep their
+                                  words; a pending access ends with status
+                                  0x03
+Ring reset alone, in any          The state is kept, as STEP and PILOT keep
+snapshot state                    their values; an arm or release already
+                                  started in the core takes effect
 ================================= =============================================

@@ -231,8 +231,8 @@ A ring write of a coefficient waits while a tone of the same index has been
 accepted and not yet written back, so it always lands between two tones of
 that index. A ring access has the cycle before clearing. With no other
 traffic, clearing takes about 3,190 cycles with ``NUM_CMUL = 2`` and 5,460
-with four, and a CONTROL write during clearing starts it again from the
-first word.
+with four, and a CONTROL write with bit 0 set during clearing starts it
+again from the first word.
 
 A tone whose index equals that of a tone accepted at one of the two previous
 frame starts would read its words before they are written back, so it is
@@ -308,6 +308,102 @@ offsets of each frame and shows as STATUS bit 0. With no other traffic a
 partition's clearing ends within 7,200 cycles of ``clk``. The error memories
 take 1,024 writes, and with no other traffic their clearing ends 1,025
 cycles after the CONTROL write reaches the core.
+
+Error snapshot
+~~~~~~~~~~~~~~
+
+Release 1.1 adds a snapshot of one sync symbol's errors. Release 1.0.1
+writes every sync symbol's errors, so the memories change under a host that
+is reading them. A host reads ERRORS one 32-bit word at a time: a read packet
+and a fetch packet of eight bytes each, at one byte per ``ring_clk`` cycle.
+The read finishes in the core about 6 to 7 cycles after its status byte
+enters node 0 (three synchronizer flops each way and a few ``clk`` cycles),
+so a fetch sent right behind its read always returns busy. A host that
+leaves 5 idle cycles between the two takes 21 cycles (840 ns) a word, and
+one that waits for each reply to come round the ring (6 cycles through node
+0, the four partitions and the return register) before sending the next
+packet takes 8 + 6 + 8 + 6 = 28 cycles (1.12 us). The four memories hold
+8,192 words (four partitions, 1,024 tones, two lanes), so a full read takes
+6.9 ms to 9.2 ms. A sync symbol comes once every 257 symbols, 257 / 4,000 =
+64.25 ms apart at 4,000 symbols a second, and its 1,024 tones are written
+over 14,336 cycles of ``clk`` (164 us). A full read started at a random time
+therefore overlaps a sync symbol's writes with a probability of at least
+(6.9 + 0.16) / 64.25 = 11%, and the words then mix two symbols' errors with
+nothing to show it.
+
+Symbols. The FFT cluster sends a symbol's tones in ascending index order,
+and a symbol may carry fewer than 1,024 tones (any subset of the indexes).
+The block has no symbol marker, so it takes the boundaries from the tones
+it accepts. A *symbol starts* at an accepted tone
+
+- that is the first tone accepted after a core reset, or
+- whose sync bit differs from that of the tone accepted before it, or
+- whose index is not above that of the tone accepted before it.
+
+A *symbol ends* with its tone of index 1,023, or else with the last tone
+accepted before the next symbol starts. A sync symbol is a symbol whose
+tones have the sync bit set. Two symbols of the same kind sent back to back
+must therefore not continue each other's rising indexes (sync symbol 0 to
+99 followed by sync symbol 200 to 299 counts as one symbol). A sync symbol
+that lacks tone 1,023 ends only when the next symbol's first tone is seen,
+however long the gap, and shows as capturing until then.
+
+States. The snapshot has four states, shown in STATUS bits 2:1:
+
+========= ===== ================================================================
+State     Code  Sync tones written
+========= ===== ================================================================
+off       0     every sync tone, as in release 1.0.1
+armed     1     none; the first tone of a sync symbol moves to capturing and is
+                written
+capturing 2     every tone of the symbol being captured; the next symbol's first
+                tone moves to held and is not written
+held      3     none
+========= ===== ================================================================
+
+A CONTROL write with bit 1 set *arms*: from any state the snapshot goes to
+armed. A CONTROL write with bit 2 set and bit 1 clear *releases*: from any
+state it goes to off. Bit 0 starts clearing as before, independently, so a
+write of 0x3 clears and arms. A clearing started while capturing returns the
+state to armed, and a sync symbol whose first tone is seen while clearing
+is in progress is not captured, so after held every word holds either the
+captured symbol's error or what it held before the arm (0 after a
+clearing). A core reset sets the state to off and forgets the last
+accepted tone, so the first tone after it starts a symbol. That symbol is
+never captured, since it may have begun before the reset. A ring reset
+does not change the state. The state is a register of the ``clk`` domain,
+written and read only through the node's existing handshake, so the
+snapshot adds no clock crossing.
+
+Timing. Each accepted tone is judged once, at its return edge (edge 14,
+counted from the accepting edge 0, with ``NUM_CMUL = 2``; 11 with four), at
+which its error write is set up for the next edge. The tone is then *seen*,
+and a symbol counts as starting after an arm when its first tone is seen
+after the arm takes effect. An arm, release or clearing takes effect at the
+``clk`` edge that starts a clearing for a write with bit 0 set. At the ports
+that edge lies between the ``ring_clk`` edge at which the write packet's
+status byte enters node 0 and the return of a fetch that answers ok. When a
+request takes effect at the return edge of a tone, the tone is judged, and
+written or not, in the state before the edge, and the state after the edge
+is the one that the request sets. In armed, a seen tone that starts a sync
+symbol is written and the state becomes capturing, or held at once if its
+index is 1,023, unless the tone is the first after a core reset or clearing
+is in progress. In capturing, a seen tone that starts a symbol is not
+written and the state becomes held, any other seen tone is written, and
+after a tone of index 1,023 the state becomes held. So after an arm the
+memories take exactly one whole sync symbol, the first one whose first tone
+is seen after the arm takes effect (and after any clearing), and then
+nothing until the host arms again or releases. Words of tones that the
+captured symbol does not carry keep what they held, so a host that needs
+them zero writes 0x3.
+
+STATUS reads return the state in the cycle after the read takes effect in
+the core. A host arms, reads STATUS until it shows held (3), reads ERRORS,
+then reads STATUS once more, and arms again or releases. The words form one
+snapshot only if that last STATUS still shows held and no fetch returned
+0x03 (a core reset in between returns the state to off). The cases where
+snapshot requests meet traffic, clearing and resets are in *Where requests
+meet* of :doc:`interface`.
 
 Clocks
 ------
