@@ -13,7 +13,10 @@ PART_ABSTRACT_STAGE ?= 6_final
 PNR_TOOL := $(shell $(PNR_EXE) -version 2>/dev/null)
 
 PROJECT_DIR := $(CURDIR)
-PNR_RESULTS = $(PNR_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
+# The top's checks read the layout of TOP_VARIANT: base for 1.0.1, eco for 1.1
+TOP_VARIANT ?= base
+LEVEL_RESULTS = $(PNR_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(2)
+PNR_RESULTS = $(call LEVEL_RESULTS,$(1),$(if $(filter xtc_top,$(1)),$(TOP_VARIANT),base))
 PART_RESULTS = $(call PNR_RESULTS,xtc_part)
 TOP_RESULTS = $(call PNR_RESULTS,xtc_top)
 
@@ -99,17 +102,21 @@ endef
 
 # Metal fill into the finished level's DEF alone, then its GDS, with the
 # fill moved into the design's own top cell
+# $(call level_finish,LEVEL,RESULTS,FLOW,LOG_PREFIX)
+define level_finish
+	FILL_SOURCE=$(2)/6_final.odb FILL_RULES=flow/$(1)/fill.json \
+	  FILL_DEF=$(2)/6_final.def \
+	  $(PNR_EXE) -exit -no_init -threads $(PNR_CORES) flow/scripts/metal_fill.tcl > $(4)metal_fill.log 2>&1 \
+	  || { tail -5 $(4)metal_fill.log; exit 1; }
+	@grep '^metal fill:' $(4)metal_fill.log
+	$(3) do-gds
+	python3 flow/scripts/fill_to_top_cell.py $(2)/6_final.gds $(1)
+	python3 flow/scripts/layout_fill.py $(2)/6_final.gds $(1) flow/$(1)/layout_fill.json \
+	  --threads $(PNR_CORES) > $(4)layout_fill.log 2>&1 || { tail -5 $(4)layout_fill.log; exit 1; }
+	@tail -3 $(4)layout_fill.log
+endef
 define pnr_after_finish
-	FILL_SOURCE=$(call PNR_RESULTS,$(1))/6_final.odb FILL_RULES=flow/$(1)/fill.json \
-	  FILL_DEF=$(call PNR_RESULTS,$(1))/6_final.def \
-	  $(PNR_EXE) -exit -no_init -threads $(PNR_CORES) flow/scripts/metal_fill.tcl > $(PNR_BUILD)/$(1)/metal_fill.log 2>&1 \
-	  || { tail -5 $(PNR_BUILD)/$(1)/metal_fill.log; exit 1; }
-	@grep '^metal fill:' $(PNR_BUILD)/$(1)/metal_fill.log
-	$($(if $(filter xtc_part,$(1)),PART,TOP)_ORFS) do-gds
-	python3 flow/scripts/fill_to_top_cell.py $(call PNR_RESULTS,$(1))/6_final.gds $(1)
-	python3 flow/scripts/layout_fill.py $(call PNR_RESULTS,$(1))/6_final.gds $(1) flow/$(1)/layout_fill.json \
-	  --threads $(PNR_CORES) > $(PNR_BUILD)/$(1)/layout_fill.log 2>&1 || { tail -5 $(PNR_BUILD)/$(1)/layout_fill.log; exit 1; }
-	@tail -3 $(PNR_BUILD)/$(1)/layout_fill.log
+	$(call level_finish,$(1),$(call LEVEL_RESULTS,$(1),base),$($(if $(filter xtc_part,$(1)),PART,TOP)_ORFS),$(PNR_BUILD)/$(1)/)
 endef
 
 $(eval $(call pnr_stage,xtc_part,floorplan,,$(PART_FLOORPLAN_INPUTS)))
@@ -122,6 +129,39 @@ $(eval $(call pnr_stage,xtc_top,place,floorplan,$(PLACE_INPUTS)))
 $(eval $(call pnr_stage,xtc_top,cts,place,$(CTS_INPUTS),$(TOP_CTS_ARGS)))
 $(eval $(call pnr_stage,xtc_top,route,cts,$(TOP_ROUTE_INPUTS)))
 $(eval $(call pnr_stage,xtc_top,finish,route,$(TOP_FINISH_INPUTS)))
+
+# Release 1.1: the snapshot ECO on 1.0.1's routed top, as the top's flow variant eco.
+# laypnr runs the ECO through the flow's run target, whose log pipe hides a failure,
+# so the stage checks that the database was written.
+BASE_TOP_RESULTS = $(call LEVEL_RESULTS,xtc_top,base)
+ECO_RESULTS = $(call LEVEL_RESULTS,xtc_top,eco)
+ECO_CELLS = $(SYN)/xtc_error_snapshot/cells.tcl
+ECO_INPUTS = $(ECO_CELLS) $(addprefix flow/scripts/,eco_snapshot.tcl fastroute.tcl global_route_layers.tcl antenna_guard.tcl)
+
+$(ECO_CELLS): $(SNAPSHOT_NETLIST) $(ECO_TOP_NETLIST) scripts/eco_cells.py
+	python3 scripts/eco_cells.py $(SNAPSHOT_NETLIST) u_snapshot. $@ --names $(ECO_TOP_NETLIST)
+
+$(PNR_BUILD)/xtc_top/stamps/eco.sha256: $(PNR_BUILD)/xtc_top/stamps/finish.sha256 $(ECO_CELLS) FORCE
+	$(call content_stamp,$@,$< $(ECO_INPUTS) $(TOP_FINISH_INPUTS),$(PNR_TOOL))
+
+$(PNR_BUILD)/xtc_top/stamps/eco.done: $(PNR_BUILD)/xtc_top/stamps/eco.sha256 $(PNR_BUILD)/xtc_top/stamps/finish.done
+	@echo "xtc_top: eco"
+	@rm -f $@ $(ECO_RESULTS)/6_1_fill.odb
+	@mkdir -p $(ECO_RESULTS)
+	cp $(BASE_TOP_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_start.odb
+	cp $(BASE_TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc
+	$(TOP_ORFS) FLOW_VARIANT=eco ECO_CELLS=$(PROJECT_DIR)/$(ECO_CELLS) RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_snapshot.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco run > $(PNR_BUILD)/xtc_top/eco.log 2>&1
+	@test -f $(ECO_RESULTS)/6_1_fill.odb || { grep -h 'ERROR' $(PNR_BUILD)/xtc_top/eco.log; tail -5 $(PNR_BUILD)/xtc_top/eco.log; exit 1; }
+	@grep -h 'FLW-015[13-5]' $(PNR_BUILD)/xtc_top/eco.log
+	cp $(BASE_TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(BASE_TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report
+	$(call level_finish,xtc_top,$(ECO_RESULTS),$(TOP_ORFS) FLOW_VARIANT=eco,$(PNR_BUILD)/xtc_top/eco_)
+	@touch $@
+
+.PHONY: pnr-top-eco
+pnr-top-eco: $(PNR_BUILD)/xtc_top/stamps/eco.done
 
 PNR_STAGES = floorplan place cts route finish
 .PHONY: $(foreach stage,$(PNR_STAGES),pnr-part-$(stage) pnr-top-$(stage)) pnr-part-abstract

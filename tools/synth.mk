@@ -23,12 +23,17 @@ export BOX_LEF_xtc_part = $(PART_VIEWS)/xtc_part.lef
 $(SYN)/xtc_part/inputs.sha256: FORCE
 	$(call content_stamp,$@,$(PART_RTL) designs/xtc_part.json constraints/xtc_part_func.sdc constraints/xtc_part_flow.sdc constraints/xtc_part_common.sdc tools/synth.tcl tools/synth.mk,$(SYNTH_TOOLS))
 
-$(PART_NETLIST): $(SYN)/xtc_part/inputs.sha256
-	@printf '%s\n' $(PART_RTL) > $(@D)/files.f
-	@echo "synthesis of xtc_part"
-	@$(GATESYN) tools/synth.tcl xtc_part $(@D) $(@D)/files.f > $(@D)/synth.log 2>&1 \
+# $(call synthesize,TOP,FILES,BLACK_BOXES) into the target's folder
+define synthesize
+	@printf '%s\n' $(2) > $(@D)/files.f
+	@echo "synthesis of $(1) from $(words $(2)) files"
+	@$(GATESYN) tools/synth.tcl $(1) $(@D) $(@D)/files.f $(3) > $(@D)/synth.log 2>&1 \
 	  || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(@D)/synth.log
+endef
+
+$(PART_NETLIST): $(SYN)/xtc_part/inputs.sha256
+	$(call synthesize,xtc_part,$(PART_RTL))
 	@$(GATESYN) ref --top xtc_part --lib $(CELL_SLOW_LIB) $(foreach lib,$(SRAM_SLOW_LIBS),--lib $(lib)) \
 	  --remove-port scan_out --findings $(@D)/ref_findings.txt -o $(@D)/ref.v $(PART_RTL) > $(@D)/ref.log 2>&1 \
 	  || { tail -20 $(@D)/ref.log; exit 1; }
@@ -39,11 +44,26 @@ $(SYN)/xtc_top/inputs.sha256: FORCE
 	  $(wildcard $(BOX_LIB_xtc_part) $(BOX_LEF_xtc_part)),$(SYNTH_TOOLS))
 
 $(TOP_NETLIST): $(SYN)/xtc_top/inputs.sha256
-	@printf '%s\n' $(TOP_RTL) > $(@D)/files.f
-	@echo "synthesis of xtc_top"
-	@$(GATESYN) tools/synth.tcl xtc_top $(@D) $(@D)/files.f xtc_part > $(@D)/synth.log 2>&1 \
-	  || { tail -20 $(@D)/synth.log; exit 1; }
-	@grep -h "FLOW-040" $(@D)/synth.log
+	$(call synthesize,xtc_top,$(TOP_RTL),xtc_part)
+
+# Release 1.1: the patched top as a whole, for sign-off's comparison with the ECO,
+# and the snapshot module alone, whose cells the ECO brings into the routed top
+ECO_TOP_NETLIST = $(SYN)/xtc_top_eco/xtc_top.v
+SNAPSHOT_NETLIST = $(SYN)/xtc_error_snapshot/xtc_error_snapshot.v
+SNAPSHOT_RTL = $(ECO_SRC)/rtl/xtc_error_snapshot.sv
+
+$(SYN)/xtc_top_eco/inputs.sha256: $(ECO_SRC)/applied FORCE
+	$(call content_stamp,$@,$(ECO_TOP_RTL) eco/design.json constraints/xtc_top_func.sdc constraints/xtc_top_flow.sdc constraints/xtc_top_common.sdc tools/synth.tcl tools/synth.mk \
+	  $(wildcard $(BOX_LIB_xtc_part) $(BOX_LEF_xtc_part)),$(SYNTH_TOOLS))
+
+$(ECO_TOP_NETLIST): $(SYN)/xtc_top_eco/inputs.sha256
+	$(call synthesize,xtc_top,$(ECO_TOP_RTL),xtc_part)
+
+$(SYN)/xtc_error_snapshot/inputs.sha256: $(ECO_SRC)/applied FORCE
+	$(call content_stamp,$@,$(SNAPSHOT_RTL) constraints/xtc_error_snapshot_func.sdc tools/synth.tcl tools/synth.mk,$(SYNTH_TOOLS))
+
+$(SNAPSHOT_NETLIST): $(SYN)/xtc_error_snapshot/inputs.sha256
+	$(call synthesize,xtc_error_snapshot,$(SNAPSHOT_RTL))
 
 # Equivalence of the partition with its RTL.
 # eqcheck runs in the real folder behind the build link, with its inputs one level below.
