@@ -14,6 +14,31 @@ define content_stamp
 	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); fi
 endef
 
+# Release 1.1: the sources of 1.0.1 with the patches of eco/ applied, in a copy under build/
+ECO_SRC = build/eco/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_TOP_RTL := $(call design_files,eco/design.json)
+
+$(ECO_SRC)/inputs.sha256: FORCE
+	$(call content_stamp,$@,$(TOP_RTL) $(wildcard tb/*.sv tb/models/*.v) $(ECO_PATCHES),)
+
+$(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha256
+	@rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $@
+	@cp -r rtl tb $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do echo "applying $$patch"; patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	@touch $@
+
+$(ECO_TOP_RTL): $(ECO_SRC)/applied
+
+.PHONY: eco-src eco-bench eco-verify
+eco-src: $(ECO_SRC)/applied
+
+# Bench, coverage and mutants of release 1.1's RTL
+eco-bench: eco-src
+	signoff run signoff/xtc_top_snapshot.toml --only lock,design,bench --out build/so_eco_bench
+eco-verify: eco-src
+	signoff run signoff/xtc_top_snapshot.toml --only lock,design,bench,coverage,mutants --out build/so_eco_verify
+
 include tools/synth.mk
 
 # Layout of both levels

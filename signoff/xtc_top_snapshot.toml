@@ -1,0 +1,49 @@
+# Release 1.1: the error snapshot, carried by an ECO onto the routed top of release 1.0.1
+include = ["signoff/xtc_top.limits.toml", "signoff/xtc_top_power.toml", "signoff/xtc_top_settings.toml"]
+design = "eco/design.json"
+# Four partitions make the decks and extraction of the flat top long, so every time-out is doubled
+patience = 2
+
+[vars]
+base = "build/pnr/xtc_top/results/ihp-sg13g2/xtc_top/base"
+results = "build/pnr/xtc_top/results/ihp-sg13g2/xtc_top/eco"
+part = "build/pnr/xtc_part/results/ihp-sg13g2/xtc_part/base"
+
+[files]
+synth = "build/syn/xtc_top_eco/xtc_top.v"
+def = "$results/6_final.def"
+gds = "$results/6_final.gds"
+
+# The ECO starts from release 1.0.1's routed top and keeps its ports, pin
+# shapes and order and its outline, so the chip's integration of 1.0.1 holds,
+# and its placement, so that no cell of 1.0.1 moves or goes.
+[frozen]
+start = "$base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_snapshot.*", "u_registers.u_node.acc_wdata*"]
+reason = "ports, pins, pin order and outline are the chip's integration of 1.0.1; placement keeps every cell of 1.0.1 where it was; the clock tree keeps its cells and places, and gains only the sixteen new registers as sinks, which except names"
+
+# Goals of the ECO. No cell of 1.0.1 moves, goes or changes size. The change
+# adds the 83 cells of the snapshot module, 26 hand gates and registers at
+# node 0 and one buffer that splits a full enable net. It routes again the
+# 180 nets whose pins change, and the router moves about 40 neighbours to
+# reach the new pins (run eco-1).
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 110
+
+[[goal]]
+figure = "nets_rerouted"
+max = 230
