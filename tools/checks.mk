@@ -70,8 +70,9 @@ scan-shift: $(CHECK_PART_NETLIST) $(CHECK_TOP_NETLIST)
 # Four states from power-up, on the RTL and on the final netlists. FOUR_STATE_CASE
 # names a file of tests/cases that stands in for the RTL file of the same name.
 FOUR_STATE_CASE ?=
-FOUR_STATE_RTL = $(foreach file,$(TOP_RTL),$(if $(filter $(notdir $(file)),$(notdir $(FOUR_STATE_CASE))),$(FOUR_STATE_CASE),$(file)))
-four-state:
+CHECK_TOP_RTL ?= $(TOP_RTL)
+FOUR_STATE_RTL = $(foreach file,$(CHECK_TOP_RTL),$(if $(filter $(notdir $(file)),$(notdir $(FOUR_STATE_CASE))),$(FOUR_STATE_CASE),$(file)))
+four-state: $(CHECK_TOP_RTL)
 	@mkdir -p $(CHECKS)/four_state
 	@$(POPPY_SIM) +define+FUNCTIONAL $(SRAM_MODELS) tb/models/sg13g2_slgcp_1.v $(FOUR_STATE_RTL) tests/four_state_tb.sv \
 	  --top four_state_tb --seed 1 > $(CHECKS)/four_state/sim.log 2>&1; status=$$?; \

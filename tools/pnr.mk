@@ -84,19 +84,19 @@ endef
 
 # Netlist and constraints into the flow before the floorplan
 define pnr_prepare_floorplan
-	@mkdir -p $(call PNR_RESULTS,$(1))
-	@cp $(if $(filter xtc_part,$(1)),$(PART_NETLIST),$(TOP_NETLIST)) $(call PNR_RESULTS,$(1))/1_2_yosys.v
-	@cp $(if $(filter xtc_part,$(1)),$(PART_SDC),$(TOP_SDC)) $(call PNR_RESULTS,$(1))/1_2_yosys.sdc
+	@mkdir -p $(call LEVEL_RESULTS,$(1),base)
+	@cp $(if $(filter xtc_part,$(1)),$(PART_NETLIST),$(TOP_NETLIST)) $(call LEVEL_RESULTS,$(1),base)/1_2_yosys.v
+	@cp $(if $(filter xtc_part,$(1)),$(PART_SDC),$(TOP_SDC)) $(call LEVEL_RESULTS,$(1),base)/1_2_yosys.sdc
 endef
 
 # DEF of the placed and clocked databases, which the open tools and the
 # early sign-off read
 define pnr_after_place
-	DEF_SOURCE=$(call PNR_RESULTS,$(1))/3_place.odb DEF_TARGET=$(call PNR_RESULTS,$(1))/3_place.def \
+	DEF_SOURCE=$(call LEVEL_RESULTS,$(1),base)/3_place.odb DEF_TARGET=$(call LEVEL_RESULTS,$(1),base)/3_place.def \
 	  $(PNR_EXE) -exit -no_init flow/scripts/write_def.tcl > $(PNR_BUILD)/$(1)/write_def.log 2>&1
 endef
 define pnr_after_cts
-	DEF_SOURCE=$(call PNR_RESULTS,$(1))/4_cts.odb DEF_TARGET=$(call PNR_RESULTS,$(1))/4_cts.def \
+	DEF_SOURCE=$(call LEVEL_RESULTS,$(1),base)/4_cts.odb DEF_TARGET=$(call LEVEL_RESULTS,$(1),base)/4_cts.def \
 	  $(PNR_EXE) -exit -no_init flow/scripts/write_def.tcl > $(PNR_BUILD)/$(1)/write_def.log 2>&1
 endef
 
@@ -171,7 +171,7 @@ $(foreach stage,$(PNR_STAGES),pnr-top-$(stage)): pnr-top-%: $(PNR_BUILD)/xtc_top
 
 # The route stage's antenna guard on a routed database, such as an older build's
 # 5_2_route.odb (GUARD_DB); it fails on any antenna violation
-GUARD_DB ?= $(TOP_RESULTS)/5_2_route.odb
+GUARD_DB ?= $(call LEVEL_RESULTS,xtc_top,base)/5_2_route.odb
 GUARD_OUT ?= build/antenna_guard
 .PHONY: antenna-guard
 antenna-guard:
@@ -220,5 +220,5 @@ check-floorplan-part:
 	@CHECK_LEVEL=xtc_part CHECK_DEF=$(PART_RESULTS)/3_place.def CHECK_LEFS="$(PART_CHECK_LEFS)" \
 	  $(PNR_EXE) -exit -no_init scripts/check_floorplan.tcl 2>&1 | grep -v '^read \|^generated-by'; exit $${PIPESTATUS[0]}
 check-floorplan-top:
-	@CHECK_LEVEL=xtc_top CHECK_DEF=$(TOP_RESULTS)/3_place.def CHECK_LEFS="$(TOP_CHECK_LEFS)" \
+	@CHECK_LEVEL=xtc_top CHECK_DEF=$(BASE_TOP_RESULTS)/3_place.def CHECK_LEFS="$(TOP_CHECK_LEFS)" \
 	  $(PNR_EXE) -exit -no_init scripts/check_floorplan.tcl 2>&1 | grep -v '^read \|^generated-by'; exit $${PIPESTATUS[0]}
