@@ -39,6 +39,14 @@ eco-bench: eco-src
 eco-verify: eco-src
 	signoff run signoff/xtc_top_snapshot.toml --only lock,design,bench,coverage,mutants --out build/so_eco_verify
 
+# Release 1.1's top is the ECO: the top's checks, hand-off, release bars and pictures take
+# its layout and sign-off run. TOP_VARIANT=base SO_TOP=build/so_top TOP_SIGNOFF=signoff/xtc_top.toml
+# CHECK_TOP_RTL='$$(TOP_RTL)' give those of 1.0.1.
+TOP_VARIANT ?= eco
+SO_TOP ?= build/so_top_snapshot
+TOP_SIGNOFF ?= signoff/xtc_top_snapshot.toml
+CHECK_TOP_RTL ?= $(ECO_TOP_RTL)
+
 include tools/synth.mk
 
 # Layout of both levels
@@ -100,7 +108,7 @@ define run_steps
 endef
 
 # Landing checks
-CI_STEPS = verify place-part equiv-placed early-part early-top floorplan-check antenna-case
+CI_STEPS = verify eco-verify place-part equiv-placed early-part early-top floorplan-check antenna-case
 .PHONY: ci
 ci:
 	$(call run_steps,$(CI_STEPS))
@@ -172,32 +180,39 @@ power-sources:
 feed-currents:
 	python3 scripts/feed_currents.py signoff/xtc_top_power.toml $(SO_TOP)/ir doc/feed_currents_table.rst
 
-# Both levels from their netlists to GDS, then the full sign-off of the partition and of the
-# top, each run whatever the other gave, and the project's own checks on sign-off's
-# netlists and parasitics of those layouts. Those are named on the command line, since
-# this make exports the inputs that it found before sign-off had run.
+# Both levels from their netlists to GDS and 1.0.1's top on to the ECO of release 1.1, then
+# the full sign-off of the partition and, since its power and levels checks read the
+# partition's run, then of the ECO top, each recording its figures, and the project's own
+# checks on sign-off's netlists and parasitics of those layouts. The checks' inputs are named
+# on the command line, since this make exports the inputs that it found before sign-off had run.
 SIGNOFF_FLAGS ?=
 RELEASE_PART_CORES ?= 6
 DENSITY_CORES ?= 6
-.PHONY: signoff
+.PHONY: signoff signoff-base-top
 signoff: $(PART_NETLIST)
 	$(MAKE) --no-print-directory pnr-part-abstract
 	$(MAKE) --no-print-directory $(TOP_NETLIST)
 	$(MAKE) --no-print-directory pnr-top-finish
+	$(MAKE) --no-print-directory pnr-top-eco
 	@status=0; \
-	signoff run signoff/xtc_part.toml -j $(PNR_CORES) $(SIGNOFF_FLAGS) --out build/so_part || status=1; \
-	signoff run signoff/xtc_top.toml -j $(PNR_CORES) $(SIGNOFF_FLAGS) --out build/so_top || status=1; \
+	signoff run signoff/xtc_part.toml -j $(PNR_CORES) --record $(SIGNOFF_FLAGS) --out $(SO_PART) || status=1; \
+	signoff run $(TOP_SIGNOFF) -j $(PNR_CORES) --record $(SIGNOFF_FLAGS) --out $(SO_TOP) || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_PART_NETLIST=$(SO_PART)/layout/final.v \
 	  CHECK_TOP_NETLIST=$(SO_TOP)/layout/final.v CHECK_PART_PARASITICS=$(SO_PART)/parasitics \
 	  CHECK_TOP_PARASITICS=$(SO_TOP)/parasitics || status=1; \
 	exit $$status
+
+# Release 1.0.1's top alone, on its own routed database, outside make signoff
+signoff-base-top:
+	$(MAKE) --no-print-directory pnr-top-finish
+	signoff run signoff/xtc_top.toml -j $(PNR_CORES) $(SIGNOFF_FLAGS) --out build/so_top
 
 # The release bars on the same layouts, both levels side by side, after make signoff
 .PHONY: release
 release:
 	@status=0; \
 	signoff run signoff/xtc_part.toml --release -j $(RELEASE_PART_CORES) --out build/so_part_release > build/so_part_release.log 2>&1 & part=$$!; \
-	signoff run signoff/xtc_top.toml --release -j $(PNR_CORES) --out build/so_top_release || status=1; \
+	signoff run $(TOP_SIGNOFF) --release -j $(PNR_CORES) --out $(SO_TOP)_release || status=1; \
 	wait $$part || status=1; tail -3 build/so_part_release.log; \
 	exit $$status
 

@@ -5,7 +5,11 @@ The architecture plan was reviewed before design work by reviewers who had
 only the requirements and the plan. Each finding below is a case that failed
 on the plan as it then stood, with the fix that the plan and the
 specification now carry and the test or run that covers it. A second round
-(S1 to S4) came from a later reading of the plan and the requirements.
+(S1 to S4) came from a later reading of the plan and the requirements. A
+third round (T1 to T9) reviewed the error snapshot of release 1.1: a
+reviewer who had no part in the change got its requirements and the changed
+specification, before the RTL was written, and worked concrete cases by hand
+against them and the RTL of 1.0.1.
 
 First round
 -----------
@@ -112,3 +116,62 @@ Second round
      - After a core reset alone, the steps and pilot points in force were not defined, and ring reads could differ from what the core used
      - A core reset sets the core's steps and pilot points to 0, and ring reads return the core's copies
      - bench runs ``test=reset_core`` (reads of 0 and tones checked after a core reset alone) and ``test=reset_ring`` (values kept after a ring reset alone)
+
+Third round: error snapshot
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - T1
+     - serious
+     - Armed, and a release takes effect at the return edge of a sync symbol's first tone: the tone's own move to capturing and the release both claim the state
+     - The tone is judged, and written or not, in the state before the edge; the state after the edge is the one the request sets (arm, then release, then a clearing while capturing, before any tone's move)
+     - Not visible at the ports. Bench run ``test=snapshot`` tries every edge of the arm's window for the tones judged in it and fails if the outcome depends on the edge; sign-off's equivalence carries the RTL's priority to the ECO netlist
+   * - T2
+     - serious
+     - "The edge at which the core takes the write" and "the edge that starts a clearing" are one ``clk`` edge apart, and neither is visible at a port
+     - One edge, the one that starts a clearing, and a port-level window for it: from the write packet's status byte entering node 0 to the fetch that answers ok
+     - Bench runs ``test=snapshot`` and ``test=snapshot_meet``: every STATUS and ERRORS read is checked against the model over its own window
+   * - T3
+     - serious
+     - A core reset in mid sync symbol, then an arm: the first tone after the reset (tone 500) starts a symbol, tones 500 to 1023 are captured and STATUS shows held while words 0 to 499 are older
+     - The symbol that starts at the first tone after a core reset is never captured
+     - Bench run ``test=snapshot_resets``; a copy of the RTL that captures it fails there (STATUS 2, expected 1)
+   * - T4
+     - serious
+     - A write of 0x3, or a clear while capturing: the clearing zeroes captured words ahead of its pointer while STATUS still ends held
+     - A clearing started while capturing returns the state to armed, and a sync symbol whose first tone is seen while clearing runs is not captured
+     - Bench run ``test=snapshot_meet`` (clear while armed, capturing and held, writes of 0x3, 0x5, 0x6 and 0x7); copies of the RTL without either rule fail there
+   * - T5
+     - serious
+     - The read time assumed a fetch right behind its read finds it finished; it always finds it busy, and the ring's node count did not appear
+     - The derivation counts the read's completion (6 to 7 ``ring_clk`` cycles after its status byte) and the ring latency of 6 cycles through five registers: 21 to 28 cycles a word, 6.9 ms to 9.2 ms for the 8,192 words
+     - Not covered: the bench does not measure the time of a word's read
+   * - T6
+     - minor
+     - The row "CONTROL write during clearing restarts it" contradicts "arm or release during clearing: clearing runs on"
+     - The first row now reads "CONTROL write with bit 0 set"
+     - Bench run ``test=snapshot_meet``: an arm and a release during clearing, which must end about 1,025 cycles after the first write
+   * - T7
+     - minor
+     - "A symbol that starts after the arm" counted from acceptance in one place and from the return edge in another, 14 edges apart
+     - A symbol counts as starting after an arm when its first tone is seen, at its return edge, after the arm takes effect
+     - Bench runs ``test=snapshot`` and ``test=snapshot_meet``: the model judges every tone at its return edge
+   * - T8
+     - minor
+     - A core reset between the packets of a read in held returns the state to off with no error status, and the words read then mix two symbols
+     - The host reads STATUS once more after the last word; the words form one snapshot only if it still shows held and no fetch returned 0x03
+     - Bench run ``test=snapshot_resets``: STATUS reads off after a core reset in each state, and sync symbols are written again
+   * - T9
+     - minor
+     - Sync symbol 0 to 99 followed by sync symbol 200 to 299 counts as one symbol, and a sync symbol without tone 1023 shows capturing until the next tone
+     - Both are stated as the rule: symbols of one kind sent back to back must not continue each other's rising indexes, and such a symbol ends when the next symbol's first tone is seen
+     - Bench run ``test=snapshot`` (back-to-back sync symbols, symbols ending at tone 1023, a sync symbol followed by data); the merged case of rising indexes is not run
+

@@ -65,7 +65,10 @@
       "+test=reset_ring",
       "+test=live_regs",
       "+test=stalls",
-      "+test=ring"
+      "+test=ring",
+      "+test=snapshot",
+      "+test=snapshot_meet",
+      "+test=snapshot_resets"
     ]
   },
   "spec": "doc/spec.rst",

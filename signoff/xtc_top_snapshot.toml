@@ -20,7 +20,7 @@ gds = "$results/6_final.gds"
 [frozen]
 start = "$base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_snapshot.*", "u_registers.u_node.acc_wdata*"]
+except = ["u_snapshot.*", "u_registers.u_node.acc_wdata*", "eco_clock_leaf*"]
 reason = "ports, pins, pin order and outline are the chip's integration of 1.0.1; placement keeps every cell of 1.0.1 where it was; the clock tree keeps its cells and places, and gains only the sixteen new registers as sinks, which except names"
 
 # Goals of the ECO. No cell of 1.0.1 moves, goes or changes size. The change

@@ -21,6 +21,12 @@ proc eco_error { message } {
   utl::error FLW 150 "ECO: $message"
 }
 
+# The database keeps brackets of escaped names escaped, as the netlist's
+# reader left them in 1.0.1's names
+proc db_name { name } {
+  return [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
+}
+
 proc net_named { name } {
   set net [$::block findNet $name]
   if { $net == "NULL" } {
@@ -187,6 +193,9 @@ proc attach { iterm signal {kind data} {polarity 0} } {
   if { $best == "" && $kind == "data" } {
     set best [split_copy $iterm $signal $polarity]
   }
+  if { $kind == "clock" && ($best == "" || $best_distance > $::clock_reach) } {
+    set best [new_clock_leaf $iterm $signal]
+  }
   if { $best == "" } {
     eco_error "no copy of [$signal getName] with a free load for\
       [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -238,6 +247,59 @@ proc split_copy { iterm signal polarity } {
   return $copy
 }
 set copy_count 0
+
+# A register with no leaf of the tree within reach that has a free load gets
+# a leaf of its own: a copy of the nearest leaf buffer on that buffer's
+# input, so it arrives with its neighbours. Later registers share it.
+set clock_reach [expr { 60 * [$block getDefUnits] }]
+proc new_clock_leaf { iterm signal } {
+  lassign [center [$iterm getInst]] x y
+  set best ""
+  foreach entry [signal_copies $signal] {
+    set net [lindex $entry 0]
+    if { ![drives_registers $net] } {
+      continue
+    }
+    set leaf [[driver_of $net] getInst]
+    set input ""
+    foreach pin [$leaf getITerms] {
+      if { [$pin isInputSignal] } {
+        set input [$pin getNet]
+      }
+    }
+    if { $input == "" || [load_count $input] >= $::max_fanout } {
+      continue
+    }
+    lassign [center $leaf] lx ly
+    set distance [expr { abs($lx - $x) + abs($ly - $y) }]
+    if { $best == "" || $distance < $best_distance } {
+      set best $leaf
+      set best_input $input
+      set best_distance $distance
+    }
+  }
+  if { $best == "" } {
+    return ""
+  }
+  set name "eco_clock_leaf_[incr ::clock_leaf_count]"
+  set buffer [odb::dbInst_create $::block [$best getMaster] $name]
+  lappend ::new_insts $buffer
+  $buffer setLocation [expr { int($x) }] [expr { int($y) }]
+  $buffer setPlacementStatus PLACED
+  set leaf_net [odb::dbNet_create $::block "${name}_net"]
+  $leaf_net setSigType CLOCK
+  foreach pin [$buffer getITerms] {
+    if { [$pin isInputSignal] } {
+      $pin connect $best_input
+    } elseif { [$pin isOutputSignal] } {
+      $pin connect $leaf_net
+    }
+  }
+  lappend ::touched_nets $best_input
+  utl::info FLW 156 "ECO: $name, a [[$best getMaster] getName] beside [[$iterm getInst] getName], copies [$best getName]"
+  return $leaf_net
+}
+set clock_leaf_count 0
 
 # Splice points in the routed netlist
 # The write strobe of the error memories: the one gate that takes both the
@@ -462,13 +524,13 @@ global_route -start_incremental
 set planned {}
 foreach cell [concat $eco_cells $hand_cells] {
   lassign $cell name master pins
-  if { [$block findInst $name] != "NULL" || [$block findNet $name] != "NULL" } {
+  if { [$block findInst [db_name $name]] != "NULL" || [$block findNet [db_name $name]] != "NULL" } {
     eco_error "$name is already the name of an instance or a net"
   }
   if { [dict exists $scan_flops $master] } {
     set master [dict get $scan_flops $master]
   }
-  set inst [odb::dbInst_create $block [master_named $master] $name]
+  set inst [odb::dbInst_create $block [master_named $master] [db_name $name]]
   lappend new_insts $inst
   lappend planned [list $inst $pins]
 }
@@ -490,10 +552,10 @@ foreach entry $planned {
       continue
     }
     if { ![dict exists $new_nets $net_name] } {
-      if { [$block findNet $net_name] != "NULL" || [$block findInst $net_name] != "NULL" } {
+      if { [$block findNet [db_name $net_name]] != "NULL" || [$block findInst [db_name $net_name]] != "NULL" } {
         eco_error "$net_name is already the name of a net or an instance"
       }
-      dict set new_nets $net_name [odb::dbNet_create $block $net_name]
+      dict set new_nets $net_name [odb::dbNet_create $block [db_name $net_name]]
     }
     $iterm connect [dict get $new_nets $net_name]
   }
@@ -714,8 +776,8 @@ foreach inst $order {
 [$link findITerm SCD] connect $previous
 utl::info FLW 153 "ECO: [llength $order] registers join the chain after $chain_start, before [$link getName]"
 
-# Buffers that split a full copy, into free sites
-if { $copy_count } {
+# Buffers that split a full copy and new clock leaves, into free sites
+if { $copy_count || $clock_leaf_count } {
   place_new_cells
 }
 
