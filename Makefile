@@ -39,6 +39,12 @@ eco-bench: eco-src
 eco-verify: eco-src
 	signoff run signoff/xtc_top_snapshot.toml --only lock,design,bench,coverage,mutants --out build/so_eco_verify
 
+# Release 1.0.1's bench, unchanged, on release 1.1's RTL and on the ECO top's netlist
+.PHONY: eco-bench-base
+eco-bench-base: eco-src
+	signoff run signoff/xtc_top_snapshot.toml -D design_file=eco/design_1_0_1_bench.json --only lock,design,bench,gatesim \
+	  --out build/so_eco_bench_base
+
 # Release 1.1's top is the ECO: the top's checks, hand-off, release bars and pictures take
 # its layout and sign-off run. TOP_VARIANT=base SO_TOP=build/so_top TOP_SIGNOFF=signoff/xtc_top.toml
 # CHECK_TOP_RTL='$$(TOP_RTL)' give those of 1.0.1.

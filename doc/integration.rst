@@ -5,6 +5,37 @@ Bariloche-XTC fills the slot between the FFT cluster on its west side and
 the demapper on its east side. This page lists what the chip top must do
 around the block. The ports and the ring are described in :doc:`interface`.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the error snapshot of :doc:`spec` (*Error snapshot*) by an
+ECO on the routed top of release 1.0.1. Nothing changes at the pins: the
+ports, pin shapes and order, the outline, the supply straps and the
+partitions are those of 1.0.1, and sign-off's frozen check holds them. For
+the chip's software the change is in node 0's registers:
+
+=================== ========================================================
+Register            Release 1.1
+=================== ========================================================
+CONTROL (0x0001)    bit 1 arms a snapshot, bit 2 with bit 1 clear releases
+                    it; bit 0 clears as before, and a write of 0x3 clears and
+                    arms
+STATUS (0x0002)     bits 2:1 give the state: 0 off, 1 armed, 2 capturing,
+                    3 held; bit 0 is clearing as before
+ERRORS              in state off every sync symbol is written, as in 1.0.1;
+                    after an arm, one whole sync symbol, then nothing
+=================== ========================================================
+
+Software written for 1.0.1, which writes CONTROL with 1 and reads only
+STATUS bit 0, sees no change. To read one symbol's errors, write 0x3 (or
+0x2 to keep the other words), read STATUS until it shows 3, read ERRORS,
+read STATUS once more and take the words only if it still shows 3, then arm
+again or write 0x4 to release. A core reset returns the block to off.
+
+The ECO adds 16 registers to scan chain 0 (2,044 flops, 2,028 in 1.0.1);
+the other chains are unchanged. The timing views and the abstract of
+release 1.1 come from the ECO top's layout and its sign-off run.
+
 Placement and pins
 ------------------
 
@@ -219,8 +250,9 @@ opens every clock gate. For scan shift and capture the tester holds
 
 There are ten scan chains, one per clock in the top and in each partition.
 Each chain shifts on the rising edge of its clock. The lengths below were
-traced in the final netlists and shifted through in the simulator by
-``make scan-shift`` (signoff-6).
+traced in the final netlists of release 1.1 and shifted through in the
+simulator by ``make scan-shift`` (eco-1). Release 1.0.1 had 2,028 flops in
+chain 0 and the same lengths elsewhere.
 
 .. list-table::
    :header-rows: 1
@@ -234,7 +266,7 @@ traced in the final netlists and shifted through in the simulator by
      - ``scan_in[0]``, ``scan_out[0]``
      - ``xtc_top``
      - ``clk``
-     - 2,028
+     - 2,044
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
      - ``xtc_top``

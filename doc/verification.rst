@@ -184,3 +184,100 @@ No survivor changes an output that a legal stimulus can show:
   internal core reset, before the core end samples it after the shortest
   reset of 120 ns. Only a metastable synchronizer takes the fourth cycle that
   the wait covers. ``test=reset_core`` runs this case at 16 phases.
+
+Release 1.1: the error snapshot
+-------------------------------
+
+Release 1.1 keeps the testbench and model of 1.0.1 and adds the snapshot
+through ``eco/tb.patch``, which ``make eco-src`` applies with the RTL patch
+into ``build/eco/src``. The patch was written from the specification by
+someone who had not written the RTL. The model holds the snapshot state,
+the last seen tone and the rule of where a symbol starts, and it is off
+after every reset, so the nine runs of 1.0.1 keep their stimulus and checks.
+
+The model now judges every tone at its return edge, as the specification
+does, so stored errors change there rather than at acceptance, and reads of
+errors in the older runs accept only words of tones already judged. The
+edge at which a CONTROL write takes effect cannot be seen at the ports, so
+the model takes the window from the write packet's status byte entering
+node 0 to byte 2 of the fetch that answers ok. For every tone judged inside
+that window it tries each edge, and the run fails if the resulting state
+depends on the edge. After an arm at full rate it reads those tones back:
+all eight lines of a tone must agree, and the set written must match one
+edge. STATUS and ERRORS reads are checked against the model's history over
+their own windows. The checks use the ports and the ring only, so the same
+runs serve the gate-level netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 64 20
+
+   * - Run
+     - What it checks
+     - Review cases
+   * - ``test=snapshot``
+     - An arm during data traffic, with STATUS polled to read exactly armed, capturing and held; the held words against the model (the captured symbol at every tone it carries, older words elsewhere); three more sync symbols, two of them back to back, that change nothing. Re-arm while held, release while armed, sync symbols written again. An arm in a gap of a sync symbol and one at full rate, where the rest of that symbol is not written and the next is captured. Symbols ending at tone 1023 (1023 alone too), sync followed by data and by sync, ERRORS reads while capturing and while held.
+     - T1, T2, T7, T9
+   * - ``test=snapshot_meet``
+     - Arm while armed, capturing and held; release while capturing, armed and held; clear while armed (a sync symbol seen during the clearing is not captured), while capturing (back to armed) and while held (words 0, state held); arm and release during clearing, which must end about 1,025 cycles after its write and not start again; CONTROL writes of 0x3, 0x5, 0x6 and 0x7.
+     - T2, T4, T6, T7
+   * - ``test=snapshot_resets``
+     - A core reset, then a ring reset, alone in each state (off, armed, capturing, held), with tones running and a STATUS read sent in the first ring cycle after the reset. After a core reset the state reads off, sync symbols are written again and the symbol of the first tone after it is not captured; after a ring reset the state is kept, an arm already taken by the core holds, and the ring output reads 0 at the reset's end.
+     - T3, T8
+
+Each new check was seen to fail once on a copy of the RTL broken by hand:
+
+============================================== ======================= ================================
+Broken copy                                    Run                     Failure
+============================================== ======================= ================================
+armed ignores clearing                         ``snapshot_meet``       STATUS 3, expected 1
+first tone after a core reset captured         ``snapshot_resets``     STATUS 2, expected 1
+no rule for tone 1023                          ``snapshot``            STATUS 2, expected 3
+held state writes                              ``snapshot``            error word mismatch
+capturing writes the next symbol's first tone  ``snapshot``            error word mismatch
+a clear keeps capturing                        ``snapshot_meet``       STATUS 2, expected 1
+release wins over arm for 0x6                  ``snapshot_meet``       STATUS 0, expected 1
+STATUS bits swapped                            ``snapshot``            STATUS 2, expected 1
+a ring reset clears the state                  ``snapshot_resets``     STATUS 0, expected 1
+ring output not reset                          ``snapshot_resets``     ring output 70 at the end
+return register without its reset              ``reset_ring``          ring output 28, frame 1, after
+                                                                       the reset's edge
+============================================== ======================= ================================
+
+Results on release 1.1's RTL (``make eco-verify``): all twelve runs pass,
+with 17 cycles of latency on every tone and 14,339 cycles a symbol. They
+reach 100% of the lines (697) and 99.7% of the branches (304 of 305, the
+``test_mode`` bypass as before). Mutants: 29 of 30 of all kinds (bar 85%)
+and 20 of 20 of control (bar 70%). The survivor is the slicer's bit 0 in
+``x > 8191``, which no sample can show (see above). The top's ring return
+register drawn without its reset had survived a first draw, since its
+previous node also clears and both read 0 at the reset's end.
+``test=reset_ring`` now drops ``ring_rst_n`` a quarter period after a
+``ring_clk`` edge while a packet of non-zero bytes passes, at each of seven
+byte positions, and requires the ring output to read 0, frame low, just
+after the second edge, where the two-flop synchronizer asserts the reset. A
+copy of the RTL without that register's reset fails there at all seven
+positions, one cycle before its late clear. ``make eco-bench-base`` runs the
+nine runs of 1.0.1, unchanged, on release 1.1's RTL and, through sign-off's
+gate simulation, on the ECO top's netlist: 13 of 13 and 18 of 18 items
+passed.
+
+These points were left open or found while writing the runs:
+
+* A packet whose first byte enters in the first ``ring_clk`` cycle after
+  ``ring_rst_n`` rises never comes back, because the nodes are still in
+  reset; the interface does not say so, and the run follows it with a
+  normal read.
+* The bench does not measure the time of a word's read (review case T5),
+  nor send two symbols of one kind whose rising indexes continue each other
+  (T9), nor test whether a core reset ends a clearing or what sync tones do
+  when a release meets a clearing. A run that needed any of these would
+  fail rather than guess.
+* The rule for a request at a tone's return edge (T1) is not visible at the
+  ports. The window check above covers its outcomes, and sign-off's
+  equivalence carries the RTL's rule to the netlist.
+* The traffic helpers of 1.0.1 (``traffic`` and ``stop_traffic``) set a busy
+  flag inside a task started with ``fork ... join_none``, a pattern that in
+  this simulator let a new helper's stop return early. The new helpers set
+  their flag before the fork; the old ones are unchanged and may return
+  before the traffic loop ends.

@@ -236,7 +236,75 @@
      endtask
  
      // Two tones back to back give the frame length and its phase
-@@ -2171,6 +2235,973 @@
+@@ -1698,6 +1762,56 @@
+       end
+     endtask
+ 
++    // ring_rst_n falls a quarter period after an edge, clear of any setup
++    // window, so the first synchronizer flop takes it at the next edge and the
++    // synchronized reset falls at the edge after that (clear_edge). The return
++    // register must read 0 just after clear_edge and carry the packet until
++    // then. Byte b of a packet taken at edge N leaves it from edge N + b + 5.
++    task check_ring_output_reset();
++      packet_t sent = make_packet(OP_NONE, 5, 'h5AA5, 32'hC33C_9669);
++      for (int byte_index = 0; byte_index < 7; byte_index++) begin
++        longint entry;
++        longint taken;
++        longint clear_edge;
++        bit sent_done = 1'b0;
++
++        // Packet to no node, started between edges
++        @(posedge ring_clk);
++        #(RING_PERIOD / 4.0);
++        entry = ring_edges + 1;
++        fork
++          begin
++            ring_send(sent, taken, 1'b1);
++            sent_done = 1'b1;
++          end
++        join_none
++
++        // Reset two edges before byte_index reaches the port
++        clear_edge = entry + byte_index + 5;
++        #(ring_time(clear_edge - 2) + RING_PERIOD / 4.0 - $realtime);
++        fork
++          pulse_reset(1'b0, 1'b1);
++        join_none
++
++        // Last byte before clear_edge, then 0
++        #(ring_time(clear_edge) - 1.0 - $realtime);
++        if (byte_index > 0 &&
++            (ring_out_data !== sent[byte_index - 1] || ring_out_frame !== (byte_index == 1)))
++          fail($sformatf("ring output %02h, frame %b before the synchronized ring reset, expected byte %0d",
++                         ring_out_data, ring_out_frame, byte_index - 1));
++        #2.0;
++        if (ring_out_data !== 8'h00 || ring_out_frame !== 1'b0)
++          fail($sformatf("ring output %02h, frame %b after the synchronized ring reset fell at edge %0d",
++                         ring_out_data, ring_out_frame, clear_edge));
++
++        while (!sent_done || ring_rst_n !== 1'b1)
++          @(posedge ring_clk);
++        if (taken != entry)
++          fail($sformatf("packet entered the ring at edge %0d, expected %0d", taken, entry));
++        repeat (12) @(posedge ring_clk);
++      end
++    endtask
++
+     task test_reset_ring();
+       int tones[$] = '{0, 1, 2, 3, 4, 5, 6, 7};
+       power_up();
+@@ -1761,6 +1875,10 @@
+       pulse_reset(1'b0, 1'b1);
+       repeat (8) @(posedge ring_clk);
+       check_params_read();
++
++      // Ring output clears at the synchronized ring reset
++      phase("ring output clears at the synchronized ring reset");
++      check_ring_output_reset();
+       repeat (1500) @(posedge clk);
+ 
+       stop_traffic();
+@@ -2171,6 +2289,973 @@
        model.clear_coef(1);
      endtask
  
@@ -1210,7 +1278,7 @@
    endclass
  
    bench tb = new();
-@@ -2225,6 +3256,7 @@
+@@ -2225,6 +3310,7 @@
    // Port monitors
    always @(posedge clk) begin
      if (checks_on) begin
@@ -1218,7 +1286,7 @@
        if (fft_ready === 1'b1 && fft_valid !== 1'b1)
          tb.fail("fft_ready high with no tone offered two cycles before");
        if (fft_valid === 1'b1 && fft_ready === 1'b1)
-@@ -2367,6 +3399,9 @@
+@@ -2367,6 +3453,9 @@
        "live_regs": tb.test_live_regs();
        "stalls": tb.test_stalls();
        "ring": tb.test_ring();

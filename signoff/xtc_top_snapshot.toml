@@ -1,10 +1,11 @@
 # Release 1.1: the error snapshot, carried by an ECO onto the routed top of release 1.0.1
 include = ["signoff/xtc_top.limits.toml", "signoff/xtc_top_power.toml", "signoff/xtc_top_settings.toml"]
-design = "eco/design.json"
+design = "$design_file"
 # Four partitions make the decks and extraction of the flat top long, so every time-out is doubled
 patience = 2
 
 [vars]
+design_file = "eco/design.json"
 base = "build/pnr/xtc_top/results/ihp-sg13g2/xtc_top/base"
 results = "build/pnr/xtc_top/results/ihp-sg13g2/xtc_top/eco"
 part = "build/pnr/xtc_part/results/ihp-sg13g2/xtc_part/base"

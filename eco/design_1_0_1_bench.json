@@ -1,0 +1,93 @@
+{
+  "top": "xtc_top",
+  "files": [
+    "build/eco/src/rtl/xtc_pkg.sv",
+    "build/eco/src/rtl/xtc_sync.sv",
+    "build/eco/src/rtl/xtc_reset_sync.sv",
+    "build/eco/src/rtl/xtc_clock_gate.sv",
+    "build/eco/src/rtl/xtc_sram_2048x64.sv",
+    "build/eco/src/rtl/xtc_sram_1024x64.sv",
+    "build/eco/src/rtl/xtc_ring_node.sv",
+    "build/eco/src/rtl/xtc_cmac.sv",
+    "build/eco/src/rtl/xtc_lane.sv",
+    "build/eco/src/rtl/xtc_slicer.sv",
+    "build/eco/src/rtl/xtc_error_scaler.sv",
+    "build/eco/src/rtl/xtc_coef_memory.sv",
+    "build/eco/src/rtl/xtc_part.sv",
+    "build/eco/src/rtl/xtc_frame_counter.sv",
+    "build/eco/src/rtl/xtc_input_stage.sv",
+    "build/eco/src/rtl/xtc_group_power.sv",
+    "build/eco/src/rtl/xtc_collector.sv",
+    "build/eco/src/rtl/xtc_output_buffer.sv",
+    "build/eco/src/rtl/xtc_error_memory.sv",
+    "build/eco/src/rtl/xtc_top_registers.sv",
+    "build/eco/src/rtl/xtc_error_snapshot.sv",
+    "build/eco/src/rtl/xtc_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 11.428,
+      "target_ns": 11.428
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "xtc_tb",
+    "files": [
+      "tb/xtc_model.sv",
+      "tb/xtc_tb.sv"
+    ],
+    "inc": [],
+    "plusargs": [
+      "+test=workload",
+      "+test=frames",
+      "+test=short",
+      "+test=reset_core",
+      "+test=reset_both",
+      "+test=reset_ring",
+      "+test=live_regs",
+      "+test=stalls",
+      "+test=ring"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/xtc_model.sv",
+  "macros": [
+    "xtc_part",
+    "RM_IHPSG13_1P_2048x64_c2_bm_bist",
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/xtc_top/config.mk",
+    "sdc": [
+      "constraints/xtc_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
