@@ -15,34 +15,34 @@
    * - broadcast
      - 1204
      - Metal2 6%, Metal3 22%, Metal4 24%, Metal5 45%, TopMetal1 3%
-     - 1284995
+     - 1286790
      - 1121
      - 0
-     - 3.716
-     - 0.262
+     - 3.713
+     - 0.261
    * - normalization
      - 60
      - Metal2 3%, Metal3 25%, Metal4 30%, Metal5 38%, TopMetal1 4%
-     - 60562
+     - 60572
      - 53
      - 0
-     - 5.353
-     - 0.353
+     - 5.294
+     - 0.356
    * - return
      - 516
      - Metal2 4%, Metal3 19%, Metal4 22%, Metal5 53%, TopMetal1 3%
-     - 398530
+     - 398551
      - 244
      - 0
-     - 6.925
-     - 0.167
+     - 6.914
+     - 0.166
    * - ring
      - 72
      - Metal2 2%, Metal3 27%, Metal4 17%, Metal5 52%, TopMetal1 2%
-     - 74933
+     - 74939
      - 50
      - 0
-     - 31.180
+     - 31.150
      - 0.528
 
 Each partition abstract has 475 signal pins.

@@ -262,3 +262,14 @@ short record beside this table.
      - 0 (both, extra rules included)
      - 389,548 (part), 245,764 (top)
      - :doc:`signoff-7`
+   * - eco-1
+     - 28126e3
+     - xtc_top
+     - release 1.1: the snapshot ECO on 1.0.1's routed top, its full sign-off (goals failed, see record), own checks, hand-off, view check, chip trial, fill bound
+     - +1.260 (top), +0.668 flat
+     - 0
+     - +0.058, +0.075 flat
+     - 0 (chip trial)
+     - 0 (extra rules included)
+     - 247,716 (top)
+     - :doc:`eco-1`

@@ -26,9 +26,10 @@ reason = "ports, pins, pin order and outline are the chip's integration of 1.0.1
 
 # Goals of the ECO. No cell of 1.0.1 moves, goes or changes size. The change
 # adds the 83 cells of the snapshot module, 26 hand gates and registers at
-# node 0 and one buffer that splits a full enable net. It routes again the
-# 180 nets whose pins change, and the router moves about 40 neighbours to
-# reach the new pins (run eco-1).
+# node 0, one buffer that splits a full enable net and four clock leaf
+# buffers for the new registers, 114 in all. Only the 179 nets whose pins
+# change are to be routed again; the router also moved 143 others in run
+# eco-1, which signoff/pending lists.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -43,8 +44,8 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 110
+max = 114
 
 [[goal]]
 figure = "nets_rerouted"
-max = 230
+max = 179
