@@ -132,9 +132,15 @@ Own checks
    ok    scan_chain_0  2044 flops in top, from scan_in[0] to scan_out[0]
    SCAN SHIFT PASS
    FOUR-STATE PASS
+   antenna check of xtc_top: 28 rules, 0 markers
+   current density of VDD, VSS: 314639 segments, worst 10.3% of the limit (VSS Metal1), 0 over the limit   (xtc_part)
+   current density of VDD, VSS: 319488 segments, worst 9.0% of the limit (VSS Metal1), 0 over the limit    (xtc_top)
+   current density case: the check failed on currents 20 times the partition's, as it must
+   11 passed, 0 failed
 
 The four-state run used the patched RTL and the ECO netlist. The bus plan
-rewrote ``doc/bus_plan_table.rst`` from the ECO top.
+rewrote ``doc/bus_plan_table.rst`` from the ECO top. The checks ended at
+01:59.
 
 Hand-off, view check and chip trial
 -----------------------------------

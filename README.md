@@ -38,14 +38,14 @@ Runs are recorded in [runs/](runs/README.rst).
 | Band height | at least 460 um | 495.0 um | eco-1, `make layout-check` |
 | Static IR drop, partition share (fed over its TopMetal1 pins) | 1.5% | 0.048% (VSS, 0.58 mV) | signoff-6, eco-1 |
 | Static IR drop, top share (fed at both ends of its 64 TopMetal2 straps) | 1.5% | 0.18% (VDD 2.10 mV, VSS 2.01 mV) | eco-1 |
-| Supply current density, worst share of the technology's DC limit | 100% | partition 10.3%, top 9.0% (VSS Metal1, 1.0.1) | signoff-6, `make current-density` |
+| Supply current density, worst share of the technology's DC limit | 100% | partition 10.3%, top 9.0% (VSS Metal1) | eco-1, `make current-density` |
 | Partition DRC, LVS, antennas, router | 0 | 0, clean, 0, 0 | signoff-6 and eco-1 (DRC with extra rules) |
 | Top DRC, LVS, antennas, router | 0 | 0, clean, 0, 0 | eco-1 (DRC with extra rules) |
 | ECO: cells of 1.0.1 moved, removed, resized | 0 | 0, 0, 0 (114 added) | eco-1, frozen |
 | ECO: nets routed again | the 179 changed | 322 (open) | eco-1, frozen |
 | Every signal port on its own buffer | every port | 601 of 601 (top; sign-off: 0 ports meet logic without a buffer), each port's net held to its buffer, west and east buffers within 42 um of their pins | eco-1 electrical, portbuf-1, antenna-1 |
 | Timing view against flat timing, by port group | not optimistic | 0 figures optimistic at either corner | eco-1, `make view-check` |
-| Antennas across partition edges, top GDS (diode counted where joined) | 0 | 0 markers (1.0.1) | signoff-6, `make antenna` |
+| Antennas across partition edges, top GDS (diode counted where joined) | 0 | 0 markers | eco-1, `make antenna` |
 | Density, 800 um windows, 25% of each metal | 0 windows under | 0 (1.0.1's top GDS with the four partitions) | density-3 |
 | Density, global minima | Activ 35%, metals 35% or 25% | Activ 32.35% (chip to close), every metal met (1.0.1) | density-3 |
 | Partition size | 18,000 cells (estimate) | 21,365 after synthesis, 25,670 placed | signoff-6 |
@@ -174,9 +174,6 @@ Open:
   partition's sign-off again beside it. By those runs' times the whole
   target takes about 5 hours: the partition's sign-off, then the top's
   (3 h 38 min in eco-1).
-- eco-1's own checks ran to the bus plan; the antenna check of the ECO
-  top's GDS and the supply current density had not finished when the
-  figures above were taken, so those rows give 1.0.1's.
 - Density: Activ's global minimum (32.35% against 35%, density-3) is left to
   the chip's fill, since the rows are full of cells and no fill may go
   over a cell; the top's density rules stay off in `signoff/xtc_top.toml`
