@@ -136,7 +136,8 @@ $(eval $(call pnr_stage,xtc_top,finish,route,$(TOP_FINISH_INPUTS)))
 BASE_TOP_RESULTS = $(call LEVEL_RESULTS,xtc_top,base)
 ECO_RESULTS = $(call LEVEL_RESULTS,xtc_top,eco)
 ECO_CELLS = $(SYN)/xtc_error_snapshot/cells.tcl
-ECO_INPUTS = $(ECO_CELLS) $(addprefix flow/scripts/,eco_snapshot.tcl fastroute.tcl global_route_layers.tcl antenna_guard.tcl)
+ECO_INPUTS = $(ECO_CELLS) scripts/def_splice.py $(addprefix flow/scripts/,eco_snapshot.tcl eco_common.tcl eco_route_held.tcl eco_route_load.tcl \
+  fastroute.tcl global_route_layers.tcl antenna_guard.tcl)
 
 $(ECO_CELLS): $(SNAPSHOT_NETLIST) $(ECO_TOP_NETLIST) scripts/eco_cells.py
 	python3 scripts/eco_cells.py $(SNAPSHOT_NETLIST) u_snapshot. $@ --names $(ECO_TOP_NETLIST)
