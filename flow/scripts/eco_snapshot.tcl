@@ -9,6 +9,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_start.odb 6_0_start.sdc
 source $::env(ECO_CELLS)
+source $::env(FLOW_SCRIPTS)/eco_common.tcl
 set_thread_count $::env(NUM_CORES)
 
 set block [ord::get_db_block]
@@ -655,6 +656,78 @@ foreach inst $new_insts {
   $inst setPlacementStatus PLACED
 }
 
+# Pin access beside held wiring
+# Only the changed nets are routed again, so 1.0.1's wires stay where they
+# are, and a new cell must not sit where a wire of another net on Metal1 or
+# Metal2 passes over one of its pins: the router would find no way in. The
+# wires near the new cells go into bins of 5 um, and a new cell that lands on
+# such a site is kept out of it by a placeholder while the placer tries again.
+set bin_size 5000
+set access_layers [list [[$db getTech] findLayer Metal1] [[$db getTech] findLayer Metal2]]
+proc index_wires { x1 y1 x2 y2 } {
+  set ::wire_bins [dict create]
+  set count 0
+  foreach net [$::block getNets] {
+    set wire [$net getWire]
+    if { $wire == "NULL" } {
+      continue
+    }
+    set bbox [$wire getBBox]
+    if { [$bbox xMax] < $x1 || [$bbox xMin] > $x2 || [$bbox yMax] < $y1 || [$bbox yMin] > $y2 } {
+      continue
+    }
+    foreach shape [eco_wire_shapes $wire] {
+      lassign $shape layer sx1 sy1 sx2 sy2
+      if { [lsearch -exact $::access_layers $layer] < 0 } {
+        continue
+      }
+      set entry [list [$net getName] $sx1 $sy1 $sx2 $sy2]
+      for { set bx [expr { $sx1 / $::bin_size }] } { $bx <= $sx2 / $::bin_size } { incr bx } {
+        for { set by [expr { $sy1 / $::bin_size }] } { $by <= $sy2 / $::bin_size } { incr by } {
+          dict lappend ::wire_bins "$bx,$by" $entry
+        }
+      }
+      incr count
+    }
+  }
+  utl::info FLW 157 "ECO: $count wire shapes on Metal1 and Metal2 near the new cells"
+}
+
+# The pins of a new cell under another net's wire, with a margin of 0.1 um
+proc blocked_pins { inst } {
+  set blocked {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getSigType] != "SIGNAL" } {
+      continue
+    }
+    set own [expr { [$iterm getNet] == "NULL" ? "" : [[$iterm getNet] getName] }]
+    set box [$iterm getBBox]
+    set x1 [expr { [$box xMin] - 100 }]
+    set y1 [expr { [$box yMin] - 100 }]
+    set x2 [expr { [$box xMax] + 100 }]
+    set y2 [expr { [$box yMax] + 100 }]
+    set hit 0
+    for { set bx [expr { $x1 / $::bin_size }] } { $bx <= $x2 / $::bin_size && !$hit } { incr bx } {
+      for { set by [expr { $y1 / $::bin_size }] } { $by <= $y2 / $::bin_size && !$hit } { incr by } {
+        if { ![dict exists $::wire_bins "$bx,$by"] } {
+          continue
+        }
+        foreach entry [dict get $::wire_bins "$bx,$by"] {
+          lassign $entry net sx1 sy1 sx2 sy2
+          if { $net != $own && $sx1 < $x2 && $sx2 > $x1 && $sy1 < $y2 && $sy2 > $y1 } {
+            set hit 1
+            break
+          }
+        }
+      }
+    }
+    if { $hit } {
+      lappend blocked [[$iterm getMTerm] getName]
+    }
+  }
+  return $blocked
+}
+
 proc place_new_cells {} {
   set old_status [dict create]
   foreach inst [$::block getInsts] {
@@ -663,11 +736,43 @@ proc place_new_cells {} {
       $inst setPlacementStatus LOCKED
     }
   }
-  detailed_placement
+  set placeholders {}
+  for { set round 0 } { 1 } { incr round } {
+    detailed_placement
+    set blocked 0
+    foreach inst $::new_insts {
+      set pins [blocked_pins $inst]
+      if { [llength $pins] == 0 } {
+        continue
+      }
+      incr blocked
+      set placeholder [odb::dbInst_create $::block [$inst getMaster] "eco_placeholder_[llength $placeholders]"]
+      lassign [$inst getLocation] x y
+      $placeholder setOrient [$inst getOrient]
+      $placeholder setLocation $x $y
+      $placeholder setPlacementStatus FIRM
+      lappend placeholders $placeholder
+    }
+    if { $blocked == 0 } {
+      break
+    }
+    if { $round == 30 } {
+      eco_error "$blocked new cells still have a pin under another net's wire after 30 rounds"
+    }
+  }
+  foreach placeholder $placeholders {
+    odb::dbInst_destroy $placeholder
+  }
+  utl::info FLW 158 "ECO: placement took $round rounds and [llength $placeholders] placeholders to keep pins clear of wires"
   dict for {name status} $old_status {
     [$::block findInst $name] setPlacementStatus $status
   }
 }
+set margin 200000
+set xs [lmap {name point} $positions { lindex $point 0 }]
+set ys [lmap {name point} $positions { lindex $point 1 }]
+index_wires [expr { int([tcl::mathfunc::min {*}$xs]) - $margin }] [expr { int([tcl::mathfunc::min {*}$ys]) - $margin }] \
+  [expr { int([tcl::mathfunc::max {*}$xs]) + $margin }] [expr { int([tcl::mathfunc::max {*}$ys]) + $margin }]
 remove_fillers
 place_new_cells
 foreach inst $new_insts {
@@ -825,27 +930,23 @@ dict for {name net} $changed {
   }
 }
 utl::info FLW 154 "ECO: [dict size $changed] nets to route again, [llength $new_insts] new cells"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
-set route_args {}
-foreach {variable option} {OR_SEED -or_seed OR_K -or_k DETAILED_ROUTE_END_ITERATION -droute_end_iter} {
-  if { [info exists ::env($variable)] } {
-    lappend route_args $option $::env($variable)
-  }
+# The changed nets are routed in scratch sessions that hold every other net
+# (eco_route_held.tcl), their wiring is spliced into the patched DEF, and the
+# last session reads that DEF, adds the fill cells and writes the database
+# for the finishing stage (eco_route_load.tcl).
+set prefix $::env(RESULTS_DIR)/6_0_eco
+set stream [open ${prefix}_changed_nets.txt w]
+foreach name [lsort [dict keys $changed]] {
+  puts $stream $name
 }
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 {*}$route_args
-set rounds 0
-while { [check_antennas] && $rounds < 3 } {
-  repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 {*}$route_args
-  incr rounds
-}
-source $::env(FLOW_SCRIPTS)/antenna_guard.tcl
-if { ![design_is_routed] } {
-  eco_error "nets are left unrouted"
-}
-
-# Fill cells into the rows again, and the database for the finishing stage
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+close $stream
+write_def ${prefix}_patched.def
+set ::env(ECO_CHANGED_NETS) ${prefix}_changed_nets.txt
+set ::env(ECO_PATCHED_DEF) ${prefix}_patched.def
+set ::env(ECO_ROUTED_DEF) ${prefix}_routed.def
+set ::env(ECO_SPLICED_DEF) ${prefix}_spliced.def
+exec $::env(OPENROAD_EXE) -exit -no_init $::env(FLOW_SCRIPTS)/eco_route_held.tcl >@ stdout 2>@ stderr
+exec python3 $::env(PROJECT_DIR)/scripts/def_splice.py ${prefix}_patched.def ${prefix}_routed.def \
+  ${prefix}_changed_nets.txt ${prefix}_spliced.def >@ stdout 2>@ stderr
+exec $::env(OPENROAD_EXE) -exit -no_init $::env(FLOW_SCRIPTS)/eco_route_load.tcl >@ stdout 2>@ stderr
