@@ -114,7 +114,7 @@ define run_steps
 endef
 
 # Landing checks
-CI_STEPS = verify eco-verify place-part equiv-placed early-part early-top floorplan-check antenna-case
+CI_STEPS = verify eco-verify place-part equiv-placed early-part early-top floorplan-check antenna-case splice-case
 .PHONY: ci
 ci:
 	$(call run_steps,$(CI_STEPS))
@@ -147,6 +147,11 @@ antenna-case:
 	  if [ $$status -eq 1 ] && grep -q '^  Ant.b_Metal1: 2 markers$$' $(CHECKS)/antenna_case/check.log; then \
 	    echo "antenna case: the check failed on both gates, as it must"; \
 	  else echo "antenna case: the check did not fail on both gates (status $$status)"; exit 1; fi
+
+# The ECO's DEF splice on small DEFs: one that it must splice, and three bad ones that it must refuse
+.PHONY: splice-case
+splice-case:
+	python3 tests/cases/def_splice_case.py scripts/def_splice.py $(CHECKS)/splice_case
 
 # Supply current density of both levels against the technology LEF's DC limits, from the
 # currents of sign-off's IR runs, and the same check on the partition's currents scaled up,
