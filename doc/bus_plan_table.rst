@@ -15,34 +15,34 @@
    * - broadcast
      - 1204
      - Metal2 6%, Metal3 22%, Metal4 24%, Metal5 45%, TopMetal1 3%
-     - 1286790
+     - 1286794
      - 1121
      - 0
-     - 3.713
-     - 0.261
+     - 3.700
+     - 0.262
    * - normalization
      - 60
      - Metal2 3%, Metal3 25%, Metal4 30%, Metal5 38%, TopMetal1 4%
-     - 60572
+     - 60562
      - 53
      - 0
-     - 5.294
-     - 0.356
+     - 5.279
+     - 0.361
    * - return
      - 516
      - Metal2 4%, Metal3 19%, Metal4 22%, Metal5 53%, TopMetal1 3%
-     - 398551
+     - 398530
      - 244
      - 0
-     - 6.914
-     - 0.166
+     - 6.905
+     - 0.128
    * - ring
      - 72
      - Metal2 2%, Metal3 27%, Metal4 17%, Metal5 52%, TopMetal1 2%
-     - 74939
+     - 74933
      - 50
      - 0
-     - 31.150
+     - 31.170
      - 0.528
 
 Each partition abstract has 475 signal pins.

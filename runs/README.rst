@@ -273,3 +273,14 @@ short record beside this table.
      - 0 (extra rules included)
      - 247,716 (top)
      - :doc:`eco-1`
+   * - eco-2
+     - ddd1456
+     - both
+     - release 1.1: the ECO with only its changed nets routed again, the top's full sign-off (SIGNOFF PASS, recorded), the partition's release bars, own checks, hand-off, view check, chip trial, fill bound, clean rebuild of all three GDS
+     - +1.254 (top), +0.668 flat
+     - 0
+     - +0.054, +0.075 flat
+     - 0 (chip trial)
+     - 0 (extra rules included)
+     - 247,711 (top)
+     - :doc:`eco-2`

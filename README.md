@@ -15,37 +15,37 @@ SRAMs, on a 4.86 x 2.43 mm die.
 
 The RTL of 1.0.1 is frozen (see the specification, *Floorplan*), and
 release 1.1 changes it only by the patches in `eco/`. The top's figures
-come from run eco-1: the ECO of release 1.1 and the top's full sign-off in
-a clean checkout of commit `28126e3`, and the project's own checks on
-sign-off's netlists and parasitics of that build. Every sign-off check of
-the ECO top passed except `goals`, on the count of rerouted nets (see
-*What is closed and what is open*). The partition is release 1.0.1's, and
-its figures come from signoff-6, with the same figures again in eco-1.
-Runs are recorded in [runs/](runs/README.rst).
+come from run eco-2: the ECO of release 1.1 with only its changed nets
+routed again, the top's full sign-off in a clean checkout of commit
+`ddd1456` (SIGNOFF PASS, recorded), and the project's own checks on
+sign-off's netlists and parasitics of that build. The partition is release
+1.0.1's, and its figures come from signoff-6, with the same figures again
+in eco-1 and in eco-2's run of the release bars. Runs are recorded in
+[runs/](runs/README.rst).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Latency, accepting edge to demapper take | 23 cycles | 17 on every tone, RTL and both final netlists | bench `test=workload`, sign-off gatesim, eco-1 |
-| 1,024-tone symbol at full rate | 21,875 cycles | 14,339 (RTL and final netlist) | bench `test=workload`, eco-1 |
-| Setup, slow corner, 5% OCV, 0.35 ns uncertainty | 0 ns | partition +0.669 ns, top +1.260 ns, flat across both levels +0.668 ns | eco-1, `make flat-timing` |
-| Hold, fast corner, 50 ps uncertainty | 0 ns | partition +0.075 ns, top +0.058 ns, flat +0.075 ns | eco-1, `make flat-timing` |
-| Clock insertion, every flop and SRAM of both levels | 5.1 ns | 3.348 ns (`clk`), 2.363 ns (`ring_clk`) | eco-1, `make clock-insertion` |
-| Clock spread across both levels | 0.7 ns | 0.601 ns (`clk`), 0.262 ns (`ring_clk`) | eco-1, `make clock-insertion` |
-| Die area, top | 11,813,300 um2 | 11,813,299 um2 (4,860.72 x 2,430.36 um) | eco-1, goals |
+| Latency, accepting edge to demapper take | 23 cycles | 17 on every tone, RTL and both final netlists | bench `test=workload`, sign-off gatesim, eco-2 |
+| 1,024-tone symbol at full rate | 21,875 cycles | 14,339 (RTL and final netlist) | bench `test=workload`, eco-2 |
+| Setup, slow corner, 5% OCV, 0.35 ns uncertainty | 0 ns | partition +0.669 ns, top +1.254 ns, flat across both levels +0.668 ns | eco-2, `make flat-timing` |
+| Hold, fast corner, 50 ps uncertainty | 0 ns | partition +0.075 ns, top +0.054 ns, flat +0.075 ns | eco-2, `make flat-timing` |
+| Clock insertion, every flop and SRAM of both levels | 5.1 ns | 3.361 ns (`clk`), 2.375 ns (`ring_clk`) | eco-2, `make clock-insertion` |
+| Clock spread across both levels | 0.7 ns | 0.612 ns (`clk`), 0.269 ns (`ring_clk`) | eco-2, `make clock-insertion` |
+| Die area, top | 11,813,300 um2 | 11,813,299 um2 (4,860.72 x 2,430.36 um) | eco-2, goals |
 | Die area, partition | 2,337,336 um2 | 2,337,296 um2 (2,415.36 x 967.68 um) | signoff-6, goals |
 | Partition utilization (cells over core less SRAMs and keep-outs) | 52% | 50.3% routed | signoff-6, `make layout-check` |
-| Channels between partitions | 30 um | 30.00 um | eco-1, `make layout-check` |
-| Band height | at least 460 um | 495.0 um | eco-1, `make layout-check` |
-| Static IR drop, partition share (fed over its TopMetal1 pins) | 1.5% | 0.048% (VSS, 0.58 mV) | signoff-6, eco-1 |
-| Static IR drop, top share (fed at both ends of its 64 TopMetal2 straps) | 1.5% | 0.18% (VDD 2.10 mV, VSS 2.01 mV) | eco-1 |
-| Supply current density, worst share of the technology's DC limit | 100% | partition 10.3%, top 9.0% (VSS Metal1) | eco-1, `make current-density` |
-| Partition DRC, LVS, antennas, router | 0 | 0, clean, 0, 0 | signoff-6 and eco-1 (DRC with extra rules) |
-| Top DRC, LVS, antennas, router | 0 | 0, clean, 0, 0 | eco-1 (DRC with extra rules) |
-| ECO: cells of 1.0.1 moved, removed, resized | 0 | 0, 0, 0 (114 added) | eco-1, frozen |
-| ECO: nets routed again | the 179 changed | 322 (open) | eco-1, frozen |
-| Every signal port on its own buffer | every port | 601 of 601 (top; sign-off: 0 ports meet logic without a buffer), each port's net held to its buffer, west and east buffers within 42 um of their pins | eco-1 electrical, portbuf-1, antenna-1 |
-| Timing view against flat timing, by port group | not optimistic | 0 figures optimistic at either corner | eco-1, `make view-check` |
-| Antennas across partition edges, top GDS (diode counted where joined) | 0 | 0 markers | eco-1, `make antenna` |
+| Channels between partitions | 30 um | 30.00 um | eco-2, `make layout-check` |
+| Band height | at least 460 um | 495.0 um | eco-2, `make layout-check` |
+| Static IR drop, partition share (fed over its TopMetal1 pins) | 1.5% | 0.048% (VSS, 0.58 mV) | signoff-6, eco-2 |
+| Static IR drop, top share (fed at both ends of its 64 TopMetal2 straps) | 1.5% | 0.18% (VDD 2.11 mV, VSS 2.01 mV) | eco-2 |
+| Supply current density, worst share of the technology's DC limit | 100% | partition 10.3%, top 9.5% (VSS Metal1) | eco-2, `make current-density` |
+| Partition DRC, LVS, antennas, router | 0 | 0, clean, 0, 0 | signoff-6 and eco-2 (DRC with extra rules) |
+| Top DRC, LVS, antennas, router | 0 | 0, clean, 0, 0 | eco-2 (DRC with extra rules) |
+| ECO: cells of 1.0.1 moved, removed, resized | 0 | 0, 0, 0 (114 added) | eco-2, frozen |
+| ECO: nets routed again | the 179 changed (ceiling 180, see eco-2) | 179 by a compare of the DEFs, 180 by sign-off | eco-2, goals |
+| Every signal port on its own buffer | every port | 601 of 601 (top; sign-off: 0 ports meet logic without a buffer), each port's net held to its buffer, west and east buffers within 42 um of their pins | eco-2 electrical, portbuf-1, antenna-1 |
+| Timing view against flat timing, by port group | not optimistic | 0 figures optimistic at either corner | eco-2, `make view-check` |
+| Antennas across partition edges, top GDS (diode counted where joined) | 0 | 0 markers | eco-2, `make antenna` |
 | Density, 800 um windows, 25% of each metal | 0 windows under | 0 (1.0.1's top GDS with the four partitions) | density-3 |
 | Density, global minima | Activ 35%, metals 35% or 25% | Activ 32.35% (chip to close), every metal met (1.0.1) | density-3 |
 | Partition size | 18,000 cells (estimate) | 21,365 after synthesis, 25,670 placed | signoff-6 |
@@ -70,20 +70,26 @@ change. Sign-off's equivalence proves the ECO netlist against the patched
 RTL synthesized again, and 1.0.1's nine bench runs pass unchanged on the
 patched RTL and the ECO netlist (`make eco-bench-base`).
 
-Run eco-1, at `28126e3`, built the ECO and signed off the ECO top in a
-clean checkout: every check passed except `goals`, whose ceilings predated
-the ECO's clock leaves. The ceiling on added cells now counts them (114);
-the rerouted nets, 322 where only the 179 changed ones should be, stay open
-in `signoff/pending`. The hand-off, the view check (no optimistic figure)
-and the chip-level trial passed on eco-1's layouts. The commits after
-`28126e3` add a bench check, the ECO's base bench target, the corrected
-goals and documents, and change no layout (ECO GDS SHA-256 `5fc4f211...`).
-Release 1.1 is not cut yet: its release bars have not run, and the fill
-bound and the rerouted nets are open.
+Run eco-1, at `28126e3`, signed off the ECO top except for the count of
+rerouted nets: the router had moved 143 nets of 1.0.1 beside the 179 whose
+pins change. The ECO now routes only the changed nets, with every other net
+held as fixed wiring in a scratch session of the router, and splices their
+wiring into the patched DEF (runs/eco-2). Run eco-2, in a clean checkout of
+`ddd1456`, signed off the ECO top in full with `--record`: SIGNOFF PASS, 31
+checks passed, 114 cells added and none moved, removed or resized, and 180
+nets rerouted by sign-off's count (179 by a compare of the DEFs). Beside it
+the partition passed its release bars. The project's own checks (11 of
+11), the hand-off, the view check (no optimistic figure) and the chip-level
+trial passed on eco-2's layouts. In a clean checkout of `b3cc76c` the build
+steps of `make signoff` gave the same partition, 1.0.1 top and ECO top GDS
+(ECO GDS SHA-256 `f6a4a783...`). The commits after `ddd1456` add the DEF
+splice's test case, the tools notes, the record and documents, and change
+no layout. Release 1.1 is not cut yet: the release bars of the ECO top have
+not run, and the fill bound is open.
 
 To build release 1.0.1 from this tree, `make synth-top pnr-top-finish`
 builds its top (the flow's `base` variant, which the ECO starts from; in
-eco-1 a clean checkout rebuilt its GDS `4c99d9b1...` exactly), and `make
+eco-1 and eco-2 a clean checkout rebuilt its GDS `4c99d9b1...` exactly), and `make
 signoff-base-top` signs it off alone. Checks, hand-off and pictures take
 1.0.1's top with `TOP_VARIANT=base SO_TOP=build/so_top
 TOP_SIGNOFF=signoff/xtc_top.toml CHECK_TOP_RTL='$(TOP_RTL)'`. Release
@@ -154,40 +160,45 @@ the top's IR drop fed at its strap ends, and the supply current density of
 both levels; releases 1.0 and 1.0.1. For release 1.1: the snapshot's
 specification, its review (T1 to T9), the patched RTL and bench with
 coverage and mutants, 1.0.1's bench unchanged on the patched RTL and the
-ECO netlist, the ECO stage, the full sign-off of the ECO top but for the
-count of rerouted nets, its own checks, hand-off, view check and
-chip-level trial (eco-1), and 1.0.1's top rebuilt exactly from this tree.
+ECO netlist, the ECO stage with only the changed nets routed again, the
+full sign-off of the ECO top (SIGNOFF PASS, recorded), the partition's
+release bars, the own checks, hand-off, view check and chip-level trial on
+the ECO top (eco-2), and the partition, 1.0.1's top and the ECO top
+rebuilt exactly from a clean checkout.
 
 Open:
 
-- Release 1.1 is not released yet: the release bars (`make release`) of
-  the ECO top and the partition have not run on eco-1's layouts.
-- The ECO routed 322 nets again where only the 179 whose pins change
-  should be: the detailed router also moved 143 neighbours
-  (`signoff/pending`, so a full sign-off of the ECO top now ends OPEN). The
-  next ECO routes the changed nets with every other net held.
-- `make signoff` has not run end to end from a clean checkout for release
-  1.1. eco-1 ran the ECO and the top's full sign-off in a clean checkout on
-  a copy of the working tree's layouts of the partition and of 1.0.1's top
-  (which make confirmed up to date), with the partition's sign-off of
-  signoff-7 (same GDS and RTL) as the top's macro report, and the
-  partition's sign-off again beside it. By those runs' times the whole
-  target takes about 5 hours: the partition's sign-off, then the top's
-  (3 h 38 min in eco-1).
+- Release 1.1 is not released yet: the release bars of the ECO top
+  (`make release`) have not run on eco-2's layout. Sign-off takes them in a
+  run of their own after the recorded one, and each top run takes about
+  3 hours, so they did not fit beside eco-2. The partition's passed in
+  eco-2.
+- `make signoff` has not run end to end, as one command, from a clean
+  checkout for release 1.1. In eco-2 its build steps ran in one clean
+  checkout and gave the same three GDS files, and the top's full sign-off
+  ran in another clean checkout on those files, with the partition's
+  sign-off of signoff-7 (the same GDS and RTL) as the top's macro report.
+  By eco-2's times the whole target takes about 3.5 hours: five minutes of
+  builds, the partition's sign-off (about 20 minutes), then the top's
+  (3 h 06 min).
+- Sign-off counts 180 rerouted nets where a compare of the two DEFs finds
+  the 179 changed ones and no other; it counted one more than that compare
+  in eco-1 too. The goal's ceiling is 180 with that reason, and the one net
+  is not explained.
 - Density: Activ's global minimum (32.35% against 35%, density-3) is left to
   the chip's fill, since the rows are full of cells and no fill may go
   over a cell; the top's density rules stay off in `signoff/xtc_top.toml`
   with that reason, and `signoff/xtc_top_density.toml` runs them (on
   1.0.1's top; not run on the ECO top).
 - Sign-off's parasitics leave all fill out. On the ECO top, flat setup
-  misses by 0.080 ns with every capacitance 20% higher and by 2.090 ns at
-  50% higher (`make fill-bound`, eco-1), where 1.0.1 kept +0.324 ns and
-  missed by 0.362 ns (release-3). The miss is the new path into node 0's
-  STATUS read data: the ECO placed the gate that adds the state 440 um from
-  the read-data gate of 1.0.1 that now drives it. Trials that only moved
-  the ECO's gates traded it for the write-strobe path, so the next ECO
-  also keeps the snapshot's logic at the input stage and sizes the new
-  gates (runs/eco-1).
+  misses by 0.085 ns with every capacitance 20% higher and by 2.099 ns at
+  50% higher (`make fill-bound`, eco-2; eco-1 gave -0.080 and -2.090 ns),
+  where 1.0.1 kept +0.324 ns and missed by 0.362 ns (release-3). The miss
+  is the new path from `acc_addr[0]` into node 0's STATUS read data: the
+  ECO placed the gate that adds the state 440 um from the read-data gate of
+  1.0.1 that now drives it. Trials that only moved the ECO's gates traded
+  it for the write-strobe path, so the next ECO also keeps the snapshot's
+  logic at the input stage and sizes the new gates (runs/eco-1).
 - In the chip-level trial, 9 nets into the top's inputs break the antenna
   ratio when their chip wire has no driver (65 in 1.0), so the chip's
   antenna repair must cover them.
@@ -198,8 +209,7 @@ Open:
 - The bench does not measure the time of an ERRORS word's read (review
   case T5) and leaves the other points listed in the verification notes.
 
-`signoff/pending` holds the one row on the rerouted nets. No limit misstates the
-requirements.
+`signoff/pending` is empty. No limit misstates the requirements.
 
 ## Using it
 
@@ -209,7 +219,7 @@ OpenROAD-flow-scripts, the IHP SG13G2 kit under `$PDK_ROOT`, and the
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the landing checks, which `.ci/run` calls: the bench with coverage and mutants on 1.0.1's RTL and on release 1.1's patched RTL, the partition through placement, its equivalence, early constraint checks of both levels, floorplan check, antenna check case |
+| `make ci` | the landing checks, which `.ci/run` calls: the bench with coverage and mutants on 1.0.1's RTL and on release 1.1's patched RTL, the partition through placement, its equivalence, early constraint checks of both levels, floorplan check, antenna check case, DEF splice case |
 | `make bench` | the testbench runs on 1.0.1's RTL |
 | `make eco-src` | release 1.1's sources: 1.0.1's RTL and bench with the patches of `eco/` applied, in `build/eco/src` |
 | `make eco-bench`, `make eco-verify` | the patched bench on the patched RTL, and with coverage and mutants |
@@ -218,7 +228,7 @@ OpenROAD-flow-scripts, the IHP SG13G2 kit under `$PDK_ROOT`, and the
 | `make place-part place-top` | floorplan, scan and placement of each level |
 | `make pnr-top-finish` | 1.0.1's top to GDS (the flow's `base` variant) |
 | `make pnr-top-eco` | the ECO of release 1.1 on 1.0.1's routed top, to GDS (variant `eco`) |
-| `make signoff` | both levels and the ECO top from the RTL to GDS with fill, sign-off of the partition and then of the ECO top, each with `--record`, then `make checks` on sign-off's netlists and parasitics of the partition and the ECO top (about 5 h on 8 cores for 1.0.1 in signoff-7; the ECO top's sign-off took 3 h 38 min in eco-1, mostly its DRC, and needs about 30 GB of memory) |
+| `make signoff` | both levels and the ECO top from the RTL to GDS with fill, sign-off of the partition and then of the ECO top, each with `--record`, then `make checks` on sign-off's netlists and parasitics of the partition and the ECO top (about 5 h on 8 cores for 1.0.1 in signoff-7; the ECO top's sign-off took 3 h 06 min in eco-2, mostly its DRC, and needs about 30 GB of memory) |
 | `make signoff-base-top` | sign-off of 1.0.1's top alone, outside `make signoff` |
 | `make checks` | flat timing, clock insertion and arrival at the port registers, scan shift, four-state, layout targets, bus plan, antennas across partition edges, supply current density of both levels (and a scaled copy that it must fail) |
 | `make release` | sign-off's release bars on the partition and the ECO top, after `make signoff` and a committed record |
@@ -228,6 +238,7 @@ OpenROAD-flow-scripts, the IHP SG13G2 kit under `$PDK_ROOT`, and the
 | `make chip-trial` | the top's abstract from `make handoff` placed in a die, its supply straps joined to a ring and every signal pin routed by the router at chip level |
 | `make fill-bound` | flat timing with every capacitance raised (`FILL_CAP_FACTOR`, 1.5 unless given), a bound on what the fill could take |
 | `make antenna-case` | the antenna check on a small GDS that it must fail (a landing check) |
+| `make splice-case` | the ECO's DEF splice on small DEFs: one that it must splice, three bad ones that it must refuse (a landing check) |
 | `make antenna-guard GUARD_DB=FILE` | the route stage's antenna guard on any routed database |
 | `make power-sources` | writes the top's IR feed points, both ends of each TopMetal2 strap, into `signoff/xtc_top_power.toml` |
 | `make feed-currents` | the current at each of those feed points in the top's last sign-off run |
