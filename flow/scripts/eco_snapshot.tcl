@@ -461,9 +461,11 @@ set hand_cells {
     Y u_registers.snapshot_status_address}}
   {u_registers.eco_status_read sg13g2_and2_1 {A u_registers.snapshot_upper_zero B u_registers.snapshot_status_address
     X u_registers.snapshot_status_read}}
-  {u_registers.eco_status_1 sg13g2_a21o_1 {A1 u_registers.snapshot_status_read A2 u_snapshot.state[0] B1 %read_data_1
+  {u_registers.eco_state_0 sg13g2_buf_2 {A u_snapshot.state[0] X u_registers.snapshot_state[0]}}
+  {u_registers.eco_state_1 sg13g2_buf_2 {A u_snapshot.state[1] X u_registers.snapshot_state[1]}}
+  {u_registers.eco_status_1 sg13g2_a21o_1 {A1 u_registers.snapshot_status_read A2 u_registers.snapshot_state[0] B1 %read_data_1
     X u_registers.snapshot_read_data[1]}}
-  {u_registers.eco_status_2 sg13g2_a21o_1 {A1 u_registers.snapshot_status_read A2 u_snapshot.state[1] B1 %read_data_2
+  {u_registers.eco_status_2 sg13g2_a21o_1 {A1 u_registers.snapshot_status_read A2 u_registers.snapshot_state[1] B1 %read_data_2
     X u_registers.snapshot_read_data[2]}}
   {eco_seen_low sg13g2_nor2b_1 {A =u_frame_counter.frame_pos[1] B_N =u_input_stage.last_valid Y snapshot_seen_low}}
   {eco_seen sg13g2_and4_1 {A =u_frame_counter.frame_pos[3] B =u_frame_counter.frame_pos[2] C =u_frame_counter.frame_pos[0]
@@ -604,6 +606,13 @@ foreach index {1 2} {
 # Each new cell goes to the mean of its anchors and of the new cells that it
 # shares a net with, found by a few rounds of averaging; the detailed placer
 # then moves it into the nearest free sites, with every old cell locked.
+# The gates that add the state to the STATUS read data stay at node 0's result
+# register, where 1.0.1's read data arrives late, and the two buffers between
+# them and the snapshot's state registers only follow. Neither pulls the
+# snapshot's logic away from the input stage, whose tone index it compares
+# late in the cycle.
+set pinned {u_registers.eco_status_1 u_registers.eco_status_2}
+set followers [concat $pinned u_registers.eco_state_0 u_registers.eco_state_1]
 set positions [dict create]
 set all_points {}
 dict for {name points} $anchors {
@@ -632,6 +641,12 @@ proc new_neighbours { inst } {
     }
     foreach other [$net getITerms] {
       set name [[$other getInst] getName]
+      if { $name in $::followers && [$inst getName] ni $::followers } {
+        continue
+      }
+      if { [$inst getName] in $::followers && [$iterm isInputSignal] && ![$other isOutputSignal] } {
+        continue
+      }
       if { $name != [$inst getName] && [dict exists $::positions $name] } {
         lappend names $name
       }
@@ -643,8 +658,10 @@ for { set round 0 } { $round < 40 } { incr round } {
   set next [dict create]
   foreach inst $new_insts {
     set points [dict get $anchors [$inst getName]]
-    foreach name [new_neighbours $inst] {
-      lappend points [dict get $positions $name]
+    if { [$inst getName] ni $pinned } {
+      foreach name [new_neighbours $inst] {
+        lappend points [dict get $positions $name]
+      }
     }
     dict set next [$inst getName] [mean $points]
   }
