@@ -153,7 +153,7 @@ Third round: error snapshot
      - serious
      - The read time assumed a fetch right behind its read finds it finished; it always finds it busy, and the ring's node count did not appear
      - The derivation counts the read's completion (6 to 7 ``ring_clk`` cycles after its status byte) and the ring latency of 6 cycles through five registers: 21 to 28 cycles a word, 6.9 ms to 9.2 ms for the 8,192 words
-     - Not covered: the bench does not measure the time of a word's read
+     - Bench run ``test=ring``: ERRORS reads with the fetch 0 to 7 idle cycles behind, with the nodes idle and with sync tones written at full rate, where the fetch must return busy at 0 and ok from 5; every timed packet must come back after 6 cycles; runs of 24 words must take 21 cycles a word with 5 idle cycles and 28 when each packet waits for the reply before it
    * - T6
      - minor
      - The row "CONTROL write during clearing restarts it" contradicts "arm or release during clearing: clearing runs on"
@@ -173,5 +173,5 @@ Third round: error snapshot
      - minor
      - Sync symbol 0 to 99 followed by sync symbol 200 to 299 counts as one symbol, and a sync symbol without tone 1023 shows capturing until the next tone
      - Both are stated as the rule: symbols of one kind sent back to back must not continue each other's rising indexes, and such a symbol ends when the next symbol's first tone is seen
-     - Bench run ``test=snapshot`` (back-to-back sync symbols, symbols ending at tone 1023, a sync symbol followed by data); the merged case of rising indexes is not run
+     - Bench run ``test=snapshot`` (back-to-back sync symbols, symbols ending at tone 1023, a sync symbol followed by data, and sync symbols 0 to 99 then 200 to 299, which must both be written, show capturing, turn held at the next data tone and then stay unchanged)
 

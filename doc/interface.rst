@@ -255,11 +255,20 @@ Core reset alone                  Tones in flight are dropped; steps and pilot
                                   points become 0; a pending ring access ends
                                   with status 0x03; packets that reach a node
                                   while its core is in reset get 0x03
+Core reset while the error        Clearing stops and does not start again, so
+memories clear                    STATUS bit 0 reads 0 after the reset; the
+                                  words are cleared in rising tone order, so
+                                  those below the tone it had reached read 0
+                                  and the others keep their words
 Ring reset alone                  Ring output goes to 0 with the frame bit low;
                                   a pending access is dropped from the ring's
                                   view (its fetch state is cleared) but an
                                   access already started in the core finishes;
-                                  the datapath runs on unchanged
+                                  the datapath runs on unchanged; a packet
+                                  whose byte 0 enters at the first or second
+                                  ``ring_clk`` edge after ``ring_rst_n`` rises
+                                  is lost and starts nothing, and one from the
+                                  third edge on is answered
 Write or read right after a ring  Status 0x02 while an access started before
 reset                             the reset is still running in the core,
                                   0x01 once it has finished

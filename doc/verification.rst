@@ -206,7 +206,9 @@ depends on the edge. After an arm at full rate it reads those tones back:
 all eight lines of a tone must agree, and the set written must match one
 edge. STATUS and ERRORS reads are checked against the model's history over
 their own windows. The checks use the ports and the ring only, so the same
-runs serve the gate-level netlist.
+runs serve the gate-level netlist. Sign-off takes at most twelve runs, so
+later checks extend existing runs, and the rows of ``ring`` and
+``reset_ring`` below give only what the patch adds to them.
 
 .. list-table::
    :header-rows: 1
@@ -216,16 +218,52 @@ runs serve the gate-level netlist.
      - What it checks
      - Review cases
    * - ``test=snapshot``
-     - An arm during data traffic, with STATUS polled to read exactly armed, capturing and held; the held words against the model (the captured symbol at every tone it carries, older words elsewhere); three more sync symbols, two of them back to back, that change nothing. Re-arm while held, release while armed, sync symbols written again. An arm in a gap of a sync symbol and one at full rate, where the rest of that symbol is not written and the next is captured. Symbols ending at tone 1023 (1023 alone too), sync followed by data and by sync, ERRORS reads while capturing and while held.
+     - An arm during data traffic, with STATUS polled to read exactly armed, capturing and held; the held words against the model (the captured symbol at every tone it carries, older words elsewhere); three more sync symbols, two of them back to back, that change nothing. Re-arm while held, release while armed, sync symbols written again. An arm in a gap of a sync symbol and one at full rate, where the rest of that symbol is not written and the next is captured. Symbols ending at tone 1023 (1023 alone too), sync followed by data and by sync, ERRORS reads while capturing and while held. Sync tones 0 to 99 followed at full rate by 200 to 299 after an arm: both parts are written, STATUS shows capturing, a data tone then moves it to held, and two more such symbols change nothing.
      - T1, T2, T7, T9
    * - ``test=snapshot_meet``
-     - Arm while armed, capturing and held; release while capturing, armed and held; clear while armed (a sync symbol seen during the clearing is not captured), while capturing (back to armed) and while held (words 0, state held); arm and release during clearing, which must end about 1,025 cycles after its write and not start again; CONTROL writes of 0x3, 0x5, 0x6 and 0x7.
+     - Arm while armed, capturing and held; release while capturing, armed and held; clear while armed (a sync symbol seen during the clearing is not captured), while capturing (back to armed) and while held (words 0, state held); arm and release during clearing, which must end about 1,025 cycles after its write and not start again; a release while held during a clearing that 120 sync tones at full rate meet, after which the state reads off, the clearing ends in time, and each tone's word reads 0 or its error (the other words 0); CONTROL writes of 0x3, 0x5, 0x6 and 0x7.
      - T2, T4, T6, T7
    * - ``test=snapshot_resets``
-     - A core reset, then a ring reset, alone in each state (off, armed, capturing, held), with tones running and a STATUS read sent in the first ring cycle after the reset. After a core reset the state reads off, sync symbols are written again and the symbol of the first tone after it is not captured; after a ring reset the state is kept, an arm already taken by the core holds, and the ring output reads 0 at the reset's end.
+     - A core reset, then a ring reset, alone in each state (off, armed, capturing, held), with tones running and a STATUS read sent in the first ring cycle after the reset. After a core reset the state reads off, sync symbols are written again and the symbol of the first tone after it is not captured; after a ring reset the state is kept, an arm already taken by the core holds, and the ring output reads 0 at the reset's end. A core reset 30 to 100 cycles into a clearing of the error memories, with tones 0 to 255 holding errors: STATUS reads off and not clearing, and 1,200 cycles later the words below one tone read 0 and the rest keep their errors. That tone must lie where the reset's time puts it.
      - T3, T8
+   * - ``test=ring``
+     - The read time of ERRORS words, below.
+     - T5
+   * - ``test=reset_ring``
+     - Reads sent at the first, second and third ``ring_clk`` edge after ``ring_rst_n`` rises, four times each at rises 0.2 to 0.8 of a cycle after an edge, to all five nodes. At the first two edges the read never comes back and the next fetch returns ok with data 0, so nothing started. At the third it answers ok and its fetch returns the ID.
+     -
 
-Each new check was seen to fail once on a copy of the RTL broken by hand:
+The host of ``test=ring`` reads words of a sync symbol (tones 0 to 63,
+random lines) as a read packet and a fetch packet, first with nothing else
+running and then while sync tones of other indexes are written at full rate,
+so a tone write takes the error memories' port once a frame. The gap is the
+number of idle ``ring_clk`` cycles between the read's last byte and the
+fetch's byte 0, swept from 0 to 7 on 20 words each (12 under traffic).
+Runs of 24 words then go out with a gap of 5 and the next read right behind
+each fetch, or with each packet sent in the cycle after the host has seen the
+status byte of the one before it come back. A word's cycles count from the
+first read's byte 0 to the cycle in which the next read can start, and every
+fetch of a run must return ok with the right word.
+
+================================= ============= ============ ===============
+Figure                            Specification Nodes idle   Sync tones at
+                                                             full rate
+================================= ============= ============ ===============
+fetches busy at gaps 0 to 3       busy at 0     20 of 20     12 of 12
+fetches ok at gaps 4 to 7         ok from 5     20 of 20     12 of 12
+packet round trip (cycles)        6             6            6
+cycles a word, gap of 5           21            21.00        21.00
+cycles a word, waiting for reply  28            28.00        28.00
+================================= ============= ============ ===============
+
+All 704 timed packets came back after exactly 6 cycles. So every read had
+finished 6 cycles after its status byte entered node 0, the short end of the
+specification's 6 to 7, and a gap of 5 leaves one cycle to spare. The two
+clocks are close to 7:2, and their phase drifts by about 13 ns over the idle
+sweep, more than one ``clk`` period, so the crossings are met at every phase.
+
+Each new check was seen to fail once on a copy of the RTL broken by hand, or
+on a wrong expectation:
 
 ============================================== ======================= ================================
 Broken copy                                    Run                     Failure
@@ -242,12 +280,40 @@ a ring reset clears the state                  ``snapshot_resets``     STATUS 0,
 ring output not reset                          ``snapshot_resets``     ring output 70 at the end
 return register without its reset              ``reset_ring``          ring output 28, frame 1, after
                                                                        the reset's edge
+node 0 fetches a pending ERRORS read as ok     ``ring``                fetch right behind the read ...
+                                                                       returned 1, not busy
+acknowledge synchronizer of six flops          ``ring``                fetch 5 idle cycles behind the
+                                                                       read ... returned 2, not ok;
+                                                                       0 of 24 words read at their
+                                                                       first fetch
+one more register in the ring's return path    ``ring``                came back after 7 cycles,
+                                                                       expected 6; 30.00 cycles a
+                                                                       word, expected 28
+expectations of 20 and 27 cycles a word        ``ring``                21.00 cycles a word, expected
+                                                                       20 (28.00, expected 27)
+an index jump above 64 starts a symbol         ``snapshot``            STATUS 3, expected 2; tone 200
+                                                                       reads ..., not the last sync
+                                                                       tone's ...
+state off writes nothing while clearing        ``snapshot_meet``       62 words cleared and 0 kept the
+                                                                       error
+release ignored while clearing                 ``snapshot_meet``       STATUS 3, expected 0; 62 words
+                                                                       cleared and 0 kept the error
+a tone write also moves the clearing on        ``snapshot_meet``       tone 610 reads fee001a9,
+                                                                       expected 00000000
+clearing without its reset                     ``snapshot_resets``     clearing 1 after a core reset;
+                                                                       tone 255 cleared above the kept
+                                                                       word of tone 152
+ring reset released one edge later             ``reset_ring``          read taken at edge 3 after the
+                                                                       ring reset: no reply
+ring reset released one edge earlier           ``reset_ring``          read taken at edge 2 after the
+                                                                       ring reset came back
 ============================================== ======================= ================================
 
 Results on release 1.1's RTL (``make eco-verify``): all twelve runs pass,
-with 17 cycles of latency on every tone and 14,339 cycles a symbol. They
-reach 100% of the lines (697) and 99.7% of the branches (304 of 305, the
-``test_mode`` bypass as before). Mutants: 29 of 30 of all kinds (bar 85%)
+with 17 cycles of latency on every tone and 14,339 cycles a symbol, in about
+13 s of simulation together (``make eco-bench`` takes about 25 s with the
+build). They reach 100% of the lines (697) and 99.7% of the branches (304
+of 305, the ``test_mode`` bypass as before). Mutants: 29 of 30 of all kinds (bar 85%)
 and 20 of 20 of control (bar 70%). The survivor is the slicer's bit 0 in
 ``x > 8191``, which no sample can show (see above). The top's ring return
 register drawn without its reset had survived a first draw, since its
@@ -262,22 +328,36 @@ nine runs of 1.0.1, unchanged, on release 1.1's RTL and, through sign-off's
 gate simulation, on the ECO top's netlist: 13 of 13 and 18 of 18 items
 passed.
 
-These points were left open or found while writing the runs:
+The patch had to decide these points:
 
-* A packet whose first byte enters in the first ``ring_clk`` cycle after
-  ``ring_rst_n`` rises never comes back, because the nodes are still in
-  reset; the interface does not say so, and the run follows it with a
-  normal read.
-* The bench does not measure the time of a word's read (review case T5),
-  nor send two symbols of one kind whose rising indexes continue each other
-  (T9), nor test whether a core reset ends a clearing or what sync tones do
-  when a release meets a clearing. A run that needed any of these would
-  fail rather than guess.
+* *Read time.* The specification gives 21 and 28 cycles a word with no
+  condition on other traffic, and a full read overlaps sync symbols' writes,
+  so the run requires them with sync tones written at full rate too. A host
+  that waits for each reply sends its next packet in the cycle after it has
+  seen the status byte, as the specification's 8 + 6 + 8 + 6 counts.
+* *Tones during clearing.* Among the tones written in the first 1,025 cycles
+  after the CONTROL write, surely while the clearing runs, some words must
+  end cleared and some with their error. That rests on the rising order of
+  the clearing, which the interface gives with the core reset, and it is
+  what fails when the writes are dropped.
+* *Core reset during clearing.* The clearing's start cannot be seen at the
+  ports, so the tone at which it stopped must lie within the window of the
+  CONTROL write, from its status byte to its fetch, with a cycle to spare at
+  each end.
+* *Traffic helpers.* 1.0.1's ``traffic`` set its busy flag inside the task
+  that ``fork ... join_none`` starts, so a ``stop_traffic`` issued at once
+  could return before the loop had begun. In the patched testbench the flag
+  is set before the fork, as the newer helpers do, while ``tb/`` keeps the
+  old form.
+
+Note that the two-state simulator was seen to lose values that a loop with
+clock waits had written to its task's own variables. The new checks
+therefore collect their counts in queues.
+
+These points are left open:
+
 * The rule for a request at a tone's return edge (T1) is not visible at the
   ports. The window check above covers its outcomes, and sign-off's
   equivalence carries the RTL's rule to the netlist.
-* The traffic helpers of 1.0.1 (``traffic`` and ``stop_traffic``) set a busy
-  flag inside a task started with ``fork ... join_none``, a pattern that in
-  this simulator let a new helper's stop return early. The new helpers set
-  their flag before the fork; the old ones are unchanged and may return
-  before the traffic loop ends.
+* A core reset during a partition's clearing of its coefficients is not
+  run, and the interface gives no outcome for it.
