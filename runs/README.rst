@@ -284,3 +284,14 @@ short record beside this table.
      - 0 (extra rules included)
      - 247,711 (top)
      - :doc:`eco-2`
+   * - release-4
+     - 46d5aec
+     - xtc_top
+     - release 1.1: release bars of the ECO top on eco-2's layouts
+     - +1.254 (top)
+     - 0
+     - +0.054 (top)
+     - n/a
+     - 0
+     - 247,711 (top)
+     - :doc:`release-4`

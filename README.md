@@ -84,8 +84,9 @@ trial passed on eco-2's layouts. In a clean checkout of `b3cc76c` the build
 steps of `make signoff` gave the same partition, 1.0.1 top and ECO top GDS
 (ECO GDS SHA-256 `f6a4a783...`). The commits after `ddd1456` add the DEF
 splice's test case, the tools notes, the record and documents, and change
-no layout. Release 1.1 is not cut yet: the release bars of the ECO top have
-not run, and the fill bound is open.
+no layout. Release 1.1 is commit `46d5aec`: in a clean checkout of it, the
+release bars of the ECO top passed on eco-2's layouts (SIGNOFF PASS, record
+17 of 17, run release-4), where the partition's had passed in eco-2.
 
 To build release 1.0.1 from this tree, `make synth-top pnr-top-finish`
 builds its top (the flow's `base` variant, which the ECO starts from; in
@@ -168,11 +169,6 @@ rebuilt exactly from a clean checkout.
 
 Open:
 
-- Release 1.1 is not released yet: the release bars of the ECO top
-  (`make release`) have not run on eco-2's layout. Sign-off takes them in a
-  run of their own after the recorded one, and each top run takes about
-  3 hours, so they did not fit beside eco-2. The partition's passed in
-  eco-2.
 - `make signoff` has not run end to end, as one command, from a clean
   checkout for release 1.1. In eco-2 its build steps ran in one clean
   checkout and gave the same three GDS files, and the top's full sign-off
