@@ -260,6 +260,13 @@ memories clear                    STATUS bit 0 reads 0 after the reset; the
                                   words are cleared in rising tone order, so
                                   those below the tone it had reached read 0
                                   and the others keep their words
+Core reset while a partition      Clearing stops and does not start again, so
+clears its coefficients           STATUS bit 0 reads 0 after the reset; the
+                                  words are cleared in rising COEF address
+                                  order (line ``2p``'s tones 0 to 1023, then
+                                  line ``2p+1``'s), so those below the word it
+                                  had reached read 0 in all seven slots and
+                                  the others keep their values
 Ring reset alone                  Ring output goes to 0 with the frame bit low;
                                   a pending access is dropped from the ring's
                                   view (its fetch state is cleared) but an

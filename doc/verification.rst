@@ -207,8 +207,8 @@ all eight lines of a tone must agree, and the set written must match one
 edge. STATUS and ERRORS reads are checked against the model's history over
 their own windows. The checks use the ports and the ring only, so the same
 runs serve the gate-level netlist. Sign-off takes at most twelve runs, so
-later checks extend existing runs, and the rows of ``ring`` and
-``reset_ring`` below give only what the patch adds to them.
+later checks extend existing runs, and the rows of ``reset_core``, ``ring``
+and ``reset_ring`` below give only what the patch adds to them.
 
 .. list-table::
    :header-rows: 1
@@ -226,6 +226,9 @@ later checks extend existing runs, and the rows of ``ring`` and
    * - ``test=snapshot_resets``
      - A core reset, then a ring reset, alone in each state (off, armed, capturing, held), with tones running and a STATUS read sent in the first ring cycle after the reset. After a core reset the state reads off, sync symbols are written again and the symbol of the first tone after it is not captured; after a ring reset the state is kept, an arm already taken by the core holds, and the ring output reads 0 at the reset's end. A core reset 30 to 100 cycles into a clearing of the error memories, with tones 0 to 255 holding errors: STATUS reads off and not clearing, and 1,200 cycles later the words below one tone read 0 and the rest keep their errors. That tone must lie where the reset's time puts it.
      - T3, T8
+   * - ``test=reset_core``
+     - A core reset during the clearing of a random partition's coefficients. Ring writes first give non-zero values to one slot of each of 80 lane B words around the point that the reset's time predicts, and to all seven slots of nine words spread over both lanes (lane A's tones 0, 1, 511, 1022 and 1023, and four of lane B). The reset falls 100 to 900 tones into lane B's half of the clearing. STATUS bit 0 must read 0 just after the reset and again 3,385 cycles later, longer than a whole clearing. The probes must read 0 below one word and their own values from it on, and that word must lie in the window that the reset's time gives. Then one tone on the first kept word and one on the last cleared word go through the block, and both words are read in all slots.
+     -
    * - ``test=ring``
      - The read time of ERRORS words, below.
      - T5
@@ -307,12 +310,24 @@ ring reset released one edge later             ``reset_ring``          read take
                                                                        ring reset: no reply
 ring reset released one edge earlier           ``reset_ring``          read taken at edge 2 after the
                                                                        ring reset came back
+partition clearing without its reset           ``reset_core``          node 1 STATUS shows clearing
+                                                                       after a core reset during
+                                                                       clearing
+partition clearing restarts after a core reset ``reset_core``          node 1 STATUS shows clearing
+                                                                       after a core reset during
+                                                                       clearing
+partition clearing takes tones before lanes    ``reset_core``          node 1: word 1583 (lane 1 tone
+                                                                       559) cleared above the kept
+                                                                       word 1022 (lane 0 tone 1022)
 ============================================== ======================= ================================
 
 Results on release 1.1's RTL (``make eco-verify``): all twelve runs pass,
 with 17 cycles of latency on every tone and 14,339 cycles a symbol, in about
-13 s of simulation together (``make eco-bench`` takes about 25 s with the
-build). They reach 100% of the lines (697) and 99.7% of the branches (304
+20 s of simulation together (``make eco-bench`` takes about 42 s with the
+build, and ``make eco-verify`` 9 min 16 s on four cores). In
+``test=reset_core`` the core reset met node 1's clearing with 1,454 to 1,485
+words allowed. Words 0 to 1,478 read 0 (lane B up to tone 454) and the words
+from 1,479 on kept their values. The new part adds about 0.6 s to the run. They reach 100% of the lines (697) and 99.7% of the branches (304
 of 305, the ``test_mode`` bypass as before). Mutants: 29 of 30 of all kinds (bar 85%)
 and 20 of 20 of control (bar 70%). The survivor is the slicer's bit 0 in
 ``x > 8191``, which no sample can show (see above). The top's ring return
@@ -344,6 +359,13 @@ The patch had to decide these points:
   ports, so the tone at which it stopped must lie within the window of the
   CONTROL write, from its status byte to its fetch, with a cycle to spare at
   each end.
+* *Core reset during a partition's clearing.* The window is taken the same
+  way, with the status byte and byte 2 of the fetch counted at the
+  partition's node. A partition clears on the free offsets of the memory
+  schedule, 9 of every 14 edges (3 of 8 with four multipliers), so the
+  window bounds the words cleared by the fewest and the most free offsets
+  that its edges can hold. It spans about 32 words, and the run requires
+  the 80 probed lane B words to cover it.
 * *Traffic helpers.* 1.0.1's ``traffic`` set its busy flag inside the task
   that ``fork ... join_none`` starts, so a ``stop_traffic`` issued at once
   could return before the loop had begun. In the patched testbench the flag
@@ -354,10 +376,8 @@ Note that the two-state simulator was seen to lose values that a loop with
 clock waits had written to its task's own variables. The new checks
 therefore collect their counts in queues.
 
-These points are left open:
+This point is left open:
 
 * The rule for a request at a tone's return edge (T1) is not visible at the
   ports. The window check above covers its outcomes, and sign-off's
   equivalence carries the RTL's rule to the netlist.
-* A core reset during a partition's clearing of its coefficients is not
-  run, and the interface gives no outcome for it.
