@@ -47,10 +47,11 @@ eco-bench-base: eco-src
 
 # Release 1.1's top is the ECO: the top's checks, hand-off, release bars and pictures take
 # its layout and sign-off run. TOP_VARIANT=base SO_TOP=build/so_top TOP_SIGNOFF=signoff/xtc_top.toml
-# CHECK_TOP_RTL='$$(TOP_RTL)' give those of 1.0.1.
+# TOP_DENSITY_SIGNOFF=signoff/xtc_top_density.toml CHECK_TOP_RTL='$$(TOP_RTL)' give those of 1.0.1.
 TOP_VARIANT ?= eco
 SO_TOP ?= build/so_top_snapshot
 TOP_SIGNOFF ?= signoff/xtc_top_snapshot.toml
+TOP_DENSITY_SIGNOFF ?= signoff/xtc_top_snapshot_density.toml
 CHECK_TOP_RTL ?= $(ECO_TOP_RTL)
 
 include tools/synth.mk
@@ -230,7 +231,7 @@ release:
 # The kit's density rules on the top's merged GDS, with the rest of its DRC
 .PHONY: signoff-density
 signoff-density:
-	signoff run signoff/xtc_top_density.toml --only drc -j $(DENSITY_CORES) --out build/so_top_density
+	signoff run $(TOP_DENSITY_SIGNOFF) --only drc -j $(DENSITY_CORES) --out build/so_top_density
 
 # Flat timing again with every capacitance of both levels raised by FILL_CAP_FACTOR, a
 # bound on what the fill, which sign-off's extraction leaves out, could take from the margins
