@@ -15,10 +15,10 @@
    * - broadcast
      - 1204
      - Metal2 6%, Metal3 22%, Metal4 24%, Metal5 45%, TopMetal1 3%
-     - 1286794
+     - 1286542
      - 1121
      - 0
-     - 3.700
+     - 3.693
      - 0.262
    * - normalization
      - 60
@@ -27,15 +27,15 @@
      - 53
      - 0
      - 5.279
-     - 0.361
+     - 0.378
    * - return
      - 516
      - Metal2 4%, Metal3 19%, Metal4 22%, Metal5 53%, TopMetal1 3%
      - 398530
      - 244
      - 0
-     - 6.905
-     - 0.128
+     - 6.897
+     - 0.049
    * - ring
      - 72
      - Metal2 2%, Metal3 27%, Metal4 17%, Metal5 52%, TopMetal1 2%

@@ -295,3 +295,14 @@ short record beside this table.
      - 0
      - 247,711 (top)
      - :doc:`release-4`
+   * - eco-3
+     - d680622
+     - both
+     - ``make signoff`` end to end from a clean checkout: the ECO with the STATUS gates kept at node 0, both levels signed off with ``--record``, own checks, hand-off, view check, chip trial, fill bound
+     - +0.669 (part), +1.295 (top), +0.668 flat
+     - 0
+     - +0.075, +0.036, +0.049 flat
+     - 0 (chip trial)
+     - 0 (both, extra rules included)
+     - 389,548 (part), 247,756 (top)
+     - :doc:`eco-3`

@@ -31,16 +31,16 @@ xtc_top,timed_endpoints,12532
 xtc_top,wire_length_um,3.50654e+06
 xtc_top_snapshot,bench_latency_cycles,17
 xtc_top_snapshot,bench_symbol_cycles,14339
-xtc_top_snapshot,cell_area_um2,247711
+xtc_top_snapshot,cell_area_um2,247756
 xtc_top_snapshot,core_area_um2,1.17355e+07
 xtc_top_snapshot,die_area_um2,1.18133e+07
 xtc_top_snapshot,excepted_endpoints,432
 xtc_top_snapshot,exceptions,10
-xtc_top_snapshot,hold_slack_ns,0.054384
+xtc_top_snapshot,hold_slack_ns,0.035678
 xtc_top_snapshot,max_delays_ns,11.428
 xtc_top_snapshot,period_ns,11.428
-xtc_top_snapshot,power_mw,57.4403
-xtc_top_snapshot,setup_slack_ns,1.25439
+xtc_top_snapshot,power_mw,57.4458
+xtc_top_snapshot,setup_slack_ns,1.29524
 xtc_top_snapshot,synth_cells,7290
 xtc_top_snapshot,timed_endpoints,12624
-xtc_top_snapshot,wire_length_um,3.52683e+06
+xtc_top_snapshot,wire_length_um,3.52668e+06

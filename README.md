@@ -14,38 +14,39 @@ SRAMs, on a 4.86 x 2.43 mm die.
 ## Targets and results
 
 The RTL of 1.0.1 is frozen (see the specification, *Floorplan*), and
-release 1.1 changes it only by the patches in `eco/`. The top's figures
-come from run eco-2: the ECO of release 1.1 with only its changed nets
-routed again, the top's full sign-off in a clean checkout of commit
-`ddd1456` (SIGNOFF PASS, recorded), and the project's own checks on
-sign-off's netlists and parasitics of that build. The partition is release
-1.0.1's, and its figures come from signoff-6, with the same figures again
-in eco-1 and in eco-2's run of the release bars. Runs are recorded in
+release 1.1 changes it only by the patches in `eco/`. The figures come from
+run eco-3: `make signoff`, end to end as one command, in a clean checkout of
+commit `d680622` with an empty build folder (both levels SIGNOFF PASS,
+recorded, and the project's own checks on sign-off's netlists and
+parasitics of that build). That commit's ECO keeps the STATUS gates at node
+0 and the snapshot's logic at the input stage; release 1.1 (`46d5aec`,
+runs eco-2 and release-4) differs from it only in the ECO's new cells and
+their places (see *Release 1.1* below). Runs are recorded in
 [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Latency, accepting edge to demapper take | 23 cycles | 17 on every tone, RTL and both final netlists | bench `test=workload`, sign-off gatesim, eco-2 |
-| 1,024-tone symbol at full rate | 21,875 cycles | 14,339 (RTL and final netlist) | bench `test=workload`, eco-2 |
-| Setup, slow corner, 5% OCV, 0.35 ns uncertainty | 0 ns | partition +0.669 ns, top +1.254 ns, flat across both levels +0.668 ns | eco-2, `make flat-timing` |
-| Hold, fast corner, 50 ps uncertainty | 0 ns | partition +0.075 ns, top +0.054 ns, flat +0.075 ns | eco-2, `make flat-timing` |
-| Clock insertion, every flop and SRAM of both levels | 5.1 ns | 3.361 ns (`clk`), 2.375 ns (`ring_clk`) | eco-2, `make clock-insertion` |
-| Clock spread across both levels | 0.7 ns | 0.612 ns (`clk`), 0.269 ns (`ring_clk`) | eco-2, `make clock-insertion` |
-| Die area, top | 11,813,300 um2 | 11,813,299 um2 (4,860.72 x 2,430.36 um) | eco-2, goals |
+| Latency, accepting edge to demapper take | 23 cycles | 17 on every tone, RTL and both final netlists | bench `test=workload`, sign-off gatesim, eco-3 |
+| 1,024-tone symbol at full rate | 21,875 cycles | 14,339 (RTL and final netlist) | bench `test=workload`, eco-3 |
+| Setup, slow corner, 5% OCV, 0.35 ns uncertainty | 0 ns | partition +0.669 ns, top +1.295 ns, flat across both levels +0.668 ns | eco-3, `make flat-timing` |
+| Hold, fast corner, 50 ps uncertainty | 0 ns | partition +0.075 ns, top +0.036 ns, flat +0.049 ns (both at SRAM 2's `A_DIN[50]`, see eco-3) | eco-3, `make flat-timing` |
+| Clock insertion, every flop and SRAM of both levels | 5.1 ns | 3.420 ns (`clk`), 2.379 ns (`ring_clk`) | eco-3, `make clock-insertion` |
+| Clock spread across both levels | 0.7 ns | 0.673 ns (`clk`), 0.271 ns (`ring_clk`) | eco-3, `make clock-insertion` |
+| Die area, top | 11,813,300 um2 | 11,813,299 um2 (4,860.72 x 2,430.36 um) | eco-3, goals |
 | Die area, partition | 2,337,336 um2 | 2,337,296 um2 (2,415.36 x 967.68 um) | signoff-6, goals |
 | Partition utilization (cells over core less SRAMs and keep-outs) | 52% | 50.3% routed | signoff-6, `make layout-check` |
-| Channels between partitions | 30 um | 30.00 um | eco-2, `make layout-check` |
-| Band height | at least 460 um | 495.0 um | eco-2, `make layout-check` |
-| Static IR drop, partition share (fed over its TopMetal1 pins) | 1.5% | 0.048% (VSS, 0.58 mV) | signoff-6, eco-2 |
-| Static IR drop, top share (fed at both ends of its 64 TopMetal2 straps) | 1.5% | 0.18% (VDD 2.11 mV, VSS 2.01 mV) | eco-2 |
-| Supply current density, worst share of the technology's DC limit | 100% | partition 10.3%, top 9.5% (VSS Metal1) | eco-2, `make current-density` |
-| Partition DRC, LVS, antennas, router | 0 | 0, clean, 0, 0 | signoff-6 and eco-2 (DRC with extra rules) |
-| Top DRC, LVS, antennas, router | 0 | 0, clean, 0, 0 | eco-2 (DRC with extra rules) |
-| ECO: cells of 1.0.1 moved, removed, resized | 0 | 0, 0, 0 (114 added) | eco-2, frozen |
-| ECO: nets routed again | the 179 changed (ceiling 180, see eco-2) | 179 by a compare of the DEFs, 180 by sign-off | eco-2, goals |
-| Every signal port on its own buffer | every port | 601 of 601 (top; sign-off: 0 ports meet logic without a buffer), each port's net held to its buffer, west and east buffers within 42 um of their pins | eco-2 electrical, portbuf-1, antenna-1 |
-| Timing view against flat timing, by port group | not optimistic | 0 figures optimistic at either corner | eco-2, `make view-check` |
-| Antennas across partition edges, top GDS (diode counted where joined) | 0 | 0 markers | eco-2, `make antenna` |
+| Channels between partitions | 30 um | 30.00 um | eco-3, `make layout-check` |
+| Band height | at least 460 um | 495.0 um | eco-3, `make layout-check` |
+| Static IR drop, partition share (fed over its TopMetal1 pins) | 1.5% | 0.048% (VSS, 0.58 mV) | signoff-6, eco-3 |
+| Static IR drop, top share (fed at both ends of its 64 TopMetal2 straps) | 1.5% | 0.18% (VDD 2.11 mV, VSS 2.01 mV) | eco-3 |
+| Supply current density, worst share of the technology's DC limit | 100% | partition 10.3%, top 9.1% (VSS Metal1) | eco-3, `make current-density` |
+| Partition DRC, LVS, antennas, router | 0 | 0, clean, 0, 0 | signoff-6 and eco-3 (DRC with extra rules) |
+| Top DRC, LVS, antennas, router | 0 | 0, clean, 0, 0 | eco-3 (DRC with extra rules) |
+| ECO: cells of 1.0.1 moved, removed, resized | 0 | 0, 0, 0 (122 added) | eco-3, frozen |
+| ECO: nets routed again | the 186 changed (ceiling 187, see eco-3) | 186 by a compare of the DEFs, 187 by sign-off | eco-3, goals |
+| Every signal port on its own buffer | every port | 601 of 601 (top; sign-off: 0 ports meet logic without a buffer), each port's net held to its buffer, west and east buffers within 42 um of their pins | eco-3 electrical, portbuf-1, antenna-1 |
+| Timing view against flat timing, by port group | not optimistic | 0 figures optimistic at either corner | eco-3, `make view-check` |
+| Antennas across partition edges, top GDS (diode counted where joined) | 0 | 0 markers | eco-3, `make antenna` |
 | Density, 800 um windows, 25% of each metal | 0 windows under | 0 (1.0.1's top GDS with the four partitions) | density-3 |
 | Density, global minima | Activ 35%, metals 35% or 25% | Activ 32.35% (chip to close), every metal met (1.0.1) | density-3 |
 | Partition size | 18,000 cells (estimate) | 21,365 after synthesis, 25,670 placed | signoff-6 |
@@ -87,6 +88,28 @@ splice's test case, the tools notes, the record and documents, and change
 no layout. Release 1.1 is commit `46d5aec`: in a clean checkout of it, the
 release bars of the ECO top passed on eco-2's layouts (SIGNOFF PASS, record
 17 of 17, run release-4), where the partition's had passed in eco-2.
+
+After release 1.1 (this tree, run eco-3). Run eco-2 left the ECO's new
+STATUS path as the top's worst once fill is allowed for: it missed by
+0.085 ns with every capacitance 20% higher and by 2.099 ns at 50% higher,
+where 1.0.1 kept +0.324 ns and missed by 0.362 ns. Commit `d680622` keeps
+the two gates that add the state to STATUS at node 0's result register,
+puts a buffer on each state bit between them and the snapshot, lets neither
+pull the snapshot's logic from the input stage, and synthesizes the
+snapshot for the part of the cycle it has in the top. The ECO now adds 122
+cells and routes 186 nets again (187 by sign-off's count). `make signoff`
+ran end to end as one command in a clean checkout of `d680622` with an
+empty build folder (eco-3, 5 h 15 min): the same partition and 1.0.1
+top GDS, SIGNOFF PASS at both levels with `--record`, and the own checks,
+hand-off, view check and chip-level trial passed. The fill bound is back to
+1.0.1's figures on 1.0.1's paths. Top hold fell to +0.036 ns and the `clk`
+spread rose to 0.673 ns, since a clock net that the ECO routes again now
+reaches SRAM 2's leaf 80 ps later. The commits after `d680622` add bench
+checks (the read time of review case T5, the merged case of T9, releases
+and core resets that meet a clearing, reads right after a ring reset), the
+ECO top's density configuration, the record and documents, and change no
+layout. This tree is not released: the release bars of eco-3's layouts have
+not run.
 
 To build release 1.0.1 from this tree, `make synth-top pnr-top-finish`
 builds its top (the flow's `base` variant, which the ECO starts from; in
@@ -165,36 +188,36 @@ ECO netlist, the ECO stage with only the changed nets routed again, the
 full sign-off of the ECO top (SIGNOFF PASS, recorded), the partition's
 release bars, the own checks, hand-off, view check and chip-level trial on
 the ECO top (eco-2), and the partition, 1.0.1's top and the ECO top
-rebuilt exactly from a clean checkout.
+rebuilt exactly from a clean checkout; release 1.1 (release-4). After it:
+`make signoff` end to end from a clean checkout, with the ECO's STATUS path
+mended so that the fill bound is 1.0.1's again (eco-3), and the bench's
+read-time, merged-symbol, clearing and ring-reset checks.
 
 Open:
 
-- `make signoff` has not run end to end, as one command, from a clean
-  checkout for release 1.1. In eco-2 its build steps ran in one clean
-  checkout and gave the same three GDS files, and the top's full sign-off
-  ran in another clean checkout on those files, with the partition's
-  sign-off of signoff-7 (the same GDS and RTL) as the top's macro report.
-  By eco-2's times the whole target takes about 3.5 hours: five minutes of
-  builds, the partition's sign-off (about 20 minutes), then the top's
-  (3 h 06 min).
-- Sign-off counts 180 rerouted nets where a compare of the two DEFs finds
-  the 179 changed ones and no other; it counted one more than that compare
-  in eco-1 too. The goal's ceiling is 180 with that reason, and the one net
-  is not explained.
+- Release bars of eco-3's layouts (`make release`, about an hour): not run,
+  so the tree after release 1.1 is signed off with `--record` but not
+  released.
+- Top hold is +0.036 ns at SRAM 2's `A_DIN[50]` and the `clk` spread 0.673
+  ns (limit 0.7) in eco-3, against +0.054 ns and 0.612 ns in eco-2: the ECO
+  hangs each new clock leaf on the input net of the leaf it copies and
+  routes that net again, and its new route of `clknet_14_0__f_clk` reaches
+  SRAM 2's leaf buffer 80 ps later. The next ECO should choose leaves away
+  from the SRAMs' branches or keep that net's route.
+- Sign-off counts one rerouted net more than a compare of the two DEFs
+  finds (187 against 186 in eco-3, 180 against 179 in eco-2, 322 against
+  321 in eco-1). The goal's ceiling is 187 with that reason, and the one
+  net is not explained.
 - Density: Activ's global minimum (32.35% against 35%, density-3) is left to
   the chip's fill, since the rows are full of cells and no fill may go
   over a cell; the top's density rules stay off in `signoff/xtc_top.toml`
-  with that reason, and `signoff/xtc_top_density.toml` runs them (on
-  1.0.1's top; not run on the ECO top).
-- Sign-off's parasitics leave all fill out. On the ECO top, flat setup
-  misses by 0.085 ns with every capacitance 20% higher and by 2.099 ns at
-  50% higher (`make fill-bound`, eco-2; eco-1 gave -0.080 and -2.090 ns),
-  where 1.0.1 kept +0.324 ns and missed by 0.362 ns (release-3). The miss
-  is the new path from `acc_addr[0]` into node 0's STATUS read data: the
-  ECO placed the gate that adds the state 440 um from the read-data gate of
-  1.0.1 that now drives it. Trials that only moved the ECO's gates traded
-  it for the write-strobe path, so the next ECO also keeps the snapshot's
-  logic at the input stage and sizes the new gates (runs/eco-1).
+  with that reason. `make signoff-density` runs them, now on the ECO top
+  (`signoff/xtc_top_snapshot_density.toml`), where they have not run yet
+  (eco-3); on 1.0.1's top they gave every window in range (density-3).
+- Sign-off's parasitics leave all fill out. With every capacitance 50%
+  higher, flat setup misses by 0.362 ns on the partition's own paths, as in
+  1.0.1 (`make fill-bound`, eco-3; +0.324 ns at 20% higher). That factor is
+  a bound, not an estimate.
 - In the chip-level trial, 9 nets into the top's inputs break the antenna
   ratio when their chip wire has no driver (65 in 1.0), so the chip's
   antenna repair must cover them.
@@ -202,8 +225,8 @@ Open:
   to 226 um up the 30 um channel between the south partitions, on Metal2
   to Metal4; they break no rule, and the view check finds their ports
   pessimistic (antenna-1, release-3).
-- The bench does not measure the time of an ERRORS word's read (review
-  case T5) and leaves the other points listed in the verification notes.
+- The bench cannot see the rule for a request at a tone's return edge
+  (review case T1) at the ports; see the verification notes.
 
 `signoff/pending` is empty. No limit misstates the requirements.
 
@@ -224,11 +247,11 @@ OpenROAD-flow-scripts, the IHP SG13G2 kit under `$PDK_ROOT`, and the
 | `make place-part place-top` | floorplan, scan and placement of each level |
 | `make pnr-top-finish` | 1.0.1's top to GDS (the flow's `base` variant) |
 | `make pnr-top-eco` | the ECO of release 1.1 on 1.0.1's routed top, to GDS (variant `eco`) |
-| `make signoff` | both levels and the ECO top from the RTL to GDS with fill, sign-off of the partition and then of the ECO top, each with `--record`, then `make checks` on sign-off's netlists and parasitics of the partition and the ECO top (about 5 h on 8 cores for 1.0.1 in signoff-7; the ECO top's sign-off took 3 h 06 min in eco-2, mostly its DRC, and needs about 30 GB of memory) |
+| `make signoff` | both levels and the ECO top from the RTL to GDS with fill, sign-off of the partition and then of the ECO top, each with `--record`, then `make checks` on sign-off's netlists and parasitics of the partition and the ECO top (5 h 15 min on 8 cores from an empty build folder in eco-3, mostly the DRC of both levels; the top's sign-off needs about 25 GB of memory) |
 | `make signoff-base-top` | sign-off of 1.0.1's top alone, outside `make signoff` |
 | `make checks` | flat timing, clock insertion and arrival at the port registers, scan shift, four-state, layout targets, bus plan, antennas across partition edges, supply current density of both levels (and a scaled copy that it must fail) |
 | `make release` | sign-off's release bars on the partition and the ECO top, after `make signoff` and a committed record |
-| `make signoff-density` | the top's DRC with the kit's density rules (`signoff/xtc_top_density.toml`) |
+| `make signoff-density` | the ECO top's DRC with the kit's density rules (`signoff/xtc_top_snapshot_density.toml`; `TOP_DENSITY_SIGNOFF=signoff/xtc_top_density.toml` for 1.0.1's top) |
 | `make handoff` | the hand-off views of the partition and the ECO top in `build/handoff`, from the layouts and sign-off runs of `make signoff` (see [doc/integration.rst](doc/integration.rst)) |
 | `make view-check` | the top's timing view against flat timing of both levels, by port group |
 | `make chip-trial` | the top's abstract from `make handoff` placed in a die, its supply straps joined to a ring and every signal pin routed by the router at chip level |
