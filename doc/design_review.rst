@@ -52,7 +52,7 @@ First round
      - serious
      - With 6% more partition area the band fell to 100 um beside a band SRAM, and with four multipliers it could not hold one
      - The band never falls under 0.46 mm, and partition and die are solved together from the measured area
-     - the floorplan script derives the outline; the CI floorplan check holds band height and channels
+     - the outline derived at RTL freeze is fixed in the partition's configuration, and sign-off's die area goals of both levels hold it to the row; the CI floorplan check holds band height and channels
    * - R7
      - minor
      - With one multiplier a lane no cycle was left to form ``a * e``, and the next tone's normalization overwrote the one the update used

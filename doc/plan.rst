@@ -104,9 +104,12 @@ rows of partitions.
 
 Utilization is the placed standard-cell area (fill, decap and antenna cells
 aside) over the core less each SRAM and a 10 um keep-out around it. The
-floorplan hooks size the outline from it (``flow/scripts/part_outline.tcl``
-and ``flow/scripts/top_outline.tcl``), and ``scripts/check_floorplan.tcl``
-measures it on the placed design.
+outline so derived was fixed at RTL freeze: the partition's configuration
+gives its core (``PART_CORE_SIZE``, 2,413.44 x 967.68 um), and its floorplan
+hook (``flow/scripts/part_outline.tcl``) takes that and reports the outline
+that the synthesized cell area would give beside it. The top's hook
+(``flow/scripts/top_outline.tcl``) sizes the die from the partition, and
+``scripts/check_floorplan.tcl`` measures utilization on the placed design.
 
 Partition
 ~~~~~~~~~

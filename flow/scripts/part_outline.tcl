@@ -1,4 +1,5 @@
-# Partition outline from the measured cell area
+# Partition outline: the core frozen at RTL freeze (PART_CORE_SIZE), with
+# the outline that the measured cell area would give reported beside it
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -68,10 +69,13 @@ while { 1 } {
   set width [expr { $width + $site_width }]
 }
 
-# Frozen outline, once the configuration gives one
-if { [env_var_exists_and_non_empty PART_CORE_SIZE] } {
-  lassign $::env(PART_CORE_SIZE) width height
+# The frozen outline
+set measured_width $width
+set measured_height $height
+if { ![env_var_exists_and_non_empty PART_CORE_SIZE] } {
+  utl::error FLW 123 "PART_CORE_SIZE, the core frozen at RTL freeze, is not set."
 }
+lassign $::env(PART_CORE_SIZE) width height
 set core_free [expr { $width * $height - $sram_count * ($sram_width + 2 * $keepout) * $row_depth }]
 set die_width [expr { $width + 2 * $margin }]
 set band [expr { ($die_width + $channel / 2.0) - 2 * $height }]
@@ -90,7 +94,8 @@ puts $report [format "%-28s %12.0f um2" "free core at target" $free_area]
 puts $report [format "%-28s %12.2f um" "SRAM row width" $row_width]
 puts $report [format "%-28s %12.2f um" "SRAM row depth" $row_depth]
 puts $report [format "%-28s %12.2f um" "width for the band floor" $band_width]
-puts $report [format "%-28s %12.2f x %.2f um" "core" $width $height]
+puts $report [format "%-28s %12.2f x %.2f um" "core from the cell area" $measured_width $measured_height]
+puts $report [format "%-28s %12.2f x %.2f um" "core (frozen)" $width $height]
 puts $report [format "%-28s %12.2f x %.2f um" "partition" $die_width $height]
 puts $report [format "%-28s %12.0f um2" "free core" $core_free]
 puts $report [format "%-28s %12.1f %%" "expected utilization" [expr { 100 * $final_area / $core_free }]]

@@ -17,7 +17,9 @@ export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
 export ADDITIONAL_TYP_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 export CORNERS = slow fast
 
-# Floorplan
+# Floorplan: the core is fixed at RTL freeze; the measured cell area only
+# reports the utilization that it gives
+export PART_CORE_SIZE = 2413.44 967.68
 export PART_UTILIZATION = 0.52
 export PART_REPAIR_GROWTH = 1.15
 export SRAM_KEEPOUT = 10
