@@ -1,13 +1,13 @@
 --- a/rtl/xtc_error_snapshot.sv
 +++ b/rtl/xtc_error_snapshot.sv
-@@ -0,0 +1,80 @@
+@@ -0,0 +1,84 @@
 +// Snapshot of one sync symbol in the error memories.
 +// Off lets every sync tone be written. An arm holds the sync tones back until
 +// a sync symbol starts, lets that whole symbol through and then holds the
 +// memories until the next arm or release. A symbol starts at the first tone
 +// after reset, at a change of the sync bit and where the index does not rise.
-+// The symbol that starts at the first tone after a reset, or during a
-+// clearing, is never captured, since part of it would be lost.
++// The symbol that starts at the first tone after a reset, during a clearing
++// or at the edge where one starts, is never captured: part would be lost.
 +module xtc_error_snapshot (
 +  input  logic       clk,
 +  input  logic       rst_n,
@@ -69,8 +69,12 @@
 +      state <= ARMED;
 +    end else if (release_request) begin
 +      state <= OFF;
-+    end else if (clear_request && state == CAPTURING) begin
-+      state <= ARMED;
++    end else if (clear_request) begin
++      // a clearing returns a capture to armed and keeps any other state,
++      // so no tone moves the state at that edge
++      if (state == CAPTURING) begin
++        state <= ARMED;
++      end
 +    end else if (tone_seen) begin
 +      if (state == ARMED && tone_sync && capture_starts) begin
 +        state <= last_tone ? HELD : CAPTURING;

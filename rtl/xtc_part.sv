@@ -502,10 +502,14 @@ module xtc_part
                  (decide >= 4'd6 && decide <= 4'(F - 3));
   endfunction
 
-  // Ring writes avoid offsets 0 and 1, where a tone may have been accepted
-  // without being known here yet.
+  // With a frame of 14, ring writes avoid the SRAM offsets 0 and 1 (decode
+  // offsets F-2 and F-1), where a tone may have been accepted without being
+  // known here yet. A frame of 8 has no other cycle between a tone's
+  // write-back and the next read of its index, so there they take those two,
+  // which still come before that read at offset 2.
   function automatic logic ring_write_slot(input logic [3:0] decide);
-    ring_write_slot = (decide == 4'd2) || (decide >= 4'd6 && decide <= 4'(F - 3));
+    ring_write_slot = (decide == 4'd2) || (decide >= 4'd6 && decide <= 4'(F - 3)) ||
+                      (F == 8 && decide >= 4'(F - 2));
   endfunction
 
   logic access_wait;
