@@ -229,8 +229,9 @@ a tone accepted in either of the  no such tone is left; the tone is accepted
 two previous frames               later and its latency counts from acceptance
 Tone offered after the index      Not accepted at that frame start; it waits
 check of a frame start            for the next one
-Ring write to a coefficient of a  Applied after that tone's write-back, so the
-line-tone in flight               ring's value stands; a tone accepted after
+Ring write to a coefficient of a  Applied after that tone's write-back and
+line-tone in flight               before the next read of its index, so the
+                                  ring's value stands; a tone accepted after
                                   the write reads the ring's value
 CONTROL write with bit 0 set      Clearing starts again from the first word
 during clearing

@@ -215,7 +215,7 @@ offset of the edge at which the SRAMs sample it:
 ============ ============================== ==============================
 Offset       ``NUM_CMUL = 2``               ``NUM_CMUL = 4``
 ============ ============================== ==============================
-0, 1         ring read, clearing            ring read, clearing
+0, 1         ring read, clearing            ring read or write, clearing
 2, 3         read, lane A then lane B       read, lane A then lane B
 4            ring write, clearing           ring write, clearing
 5            ring read                      ring read
@@ -225,11 +225,16 @@ Offset       ``NUM_CMUL = 2``               ``NUM_CMUL = 4``
 
 Offset 4 takes no read, because lane B still takes its first slots from the
 SRAM output register at offsets 5 and 6. Offset 5 takes no write, because
-the write register then holds lane A's word. Ring writes avoid offsets 0 and
-1, since a tone accepted at offset 0 is not yet known to the partition there.
-A ring write of a coefficient waits while a tone of the same index has been
-accepted and not yet written back, so it always lands between two tones of
-that index. A ring access has the cycle before clearing. With no other
+the write register then holds lane A's word. A ring write of a coefficient
+waits while a tone of the same index is between its read and its write-back,
+so it always lands between two tones of that index. With ``NUM_CMUL = 2``
+ring writes also avoid offsets 0 and 1, since a tone accepted at offset 0 is
+not yet known to the partition there, so the write waits from the accepting
+edge. With four, offsets 0 and 1 are the only free cycles between a tone's
+write-back at offset 7 and the next read of its index at offset 2, which a
+tone of that index can reach every third frame. A write there can come after
+that tone's accepting edge but always before its read, so the tone uses the
+written value. A ring access has the cycle before clearing. With no other
 traffic, clearing takes about 3,190 cycles with ``NUM_CMUL = 2`` and 5,460
 with four, and a CONTROL write with bit 0 set during clearing starts it
 again from the first word.
@@ -387,8 +392,8 @@ request takes effect at the return edge of a tone, the tone is judged, and
 written or not, in the state before the edge, and the state after the edge
 is the one that the request sets. In armed, a seen tone that starts a sync
 symbol is written and the state becomes capturing, or held at once if its
-index is 1,023, unless the tone is the first after a core reset or clearing
-is in progress. In capturing, a seen tone that starts a symbol is not
+index is 1,023, unless the tone is the first after a core reset, clearing
+is in progress, or a clearing starts at that edge. In capturing, a seen tone that starts a symbol is not
 written and the state becomes held, any other seen tone is written, and
 after a tone of index 1,023 the state becomes held. So after an arm the
 memories take exactly one whole sync symbol, the first one whose first tone
