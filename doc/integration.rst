@@ -225,10 +225,12 @@ Resets
 
 ``rst_n`` and ``ring_rst_n`` may be asserted and released at any time, but
 each must stay low for at least 120 ns. The block synchronizes both, so they
-need no timing relation to the clocks. While ``rst_n`` is low the block
-accepts no tone, and tones already accepted are dropped. A core reset also
-sets every step and pilot point to 0, so software writes them again after
-it. A ring reset alone leaves the datapath running.
+need no timing relation to the clocks. A tone taken at the first two
+``clk`` edges after ``rst_n`` falls is dropped with the tones in flight.
+After them the block accepts none until the first frame start after the
+reset (with ``test_mode``, none from the fall). A core reset also sets every
+step and pilot point to 0, so software writes them again after it. A ring
+reset alone leaves the datapath running.
 
 Bring-up
 --------

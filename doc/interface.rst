@@ -38,7 +38,9 @@ Port               Dir   Bits   Edge   Clock        Function
 Both handshakes are the usual valid/ready pair. A transfer happens at a rising
 ``clk`` edge at which valid and ready are both high. Once ``fft_valid`` is
 high it stays high, with ``fft_data`` unchanged, until the transfer. The
-block keeps ``dmp_valid`` and ``dmp_data`` stable in the same way. Both
+block keeps ``dmp_valid`` and ``dmp_data`` stable in the same way. When the
+demapper takes a tone and another is stored, the next is offered from that
+edge, so ``dmp_valid`` stays high. Both
 ``fft_ready`` and ``dmp_valid`` are register outputs, and no combinational
 path runs from an input port to an output port.
 
@@ -141,7 +143,8 @@ per node, so every byte leaves ``ring_out_data`` exactly 6 ``ring_clk``
 cycles after it entered ``ring_in_data``. Every node passes bytes that are
 not addressed to it unchanged.
 
-The addressed node rewrites the status byte, and for a fetch the data bytes:
+The addressed node rewrites the status byte, and for a fetch that returns
+0x01 the data bytes:
 
 ====== ========= ==========================================================
 Status Name      Meaning
@@ -151,7 +154,7 @@ Status Name      Meaning
                  finished, and for a read the data bytes hold its result
 0x02   busy      write or read: an earlier access has not finished, and
                  this one was dropped; fetch: the last access has not
-                 finished, data bytes unchanged
+                 finished
 0x03   error     the core of this node is in reset, or the last access was
                  ended by a core reset; nothing was started
 0x04   address   fetch only: the last access's address is not in the map,
@@ -163,9 +166,11 @@ Each node runs one access at a time. A write or read is carried into the
 ``clk`` domain by a handshake, waits for a free cycle of its memory or
 register, and finishes some cycles later. A host therefore writes, then
 fetches until the status is not busy; or reads, then fetches until the
-status is ok, and takes the data from bytes 3 to 6. A fetch with no access
-since reset returns ok with data 0. Operations ``none`` and ``fetch`` never
-start an access, so they never return busy for the new packet's sake.
+status is ok, and takes the data from bytes 3 to 6. A fetch sent right
+behind its write or read always returns busy. A fetch with no access since
+power-up or a ring reset returns ok with data 0. Operations ``none`` and
+``fetch`` never start an access, so they never return busy for the new
+packet's sake.
 A fetch that returns ok after a write also returns data 0. The busy check of
 a write or read is made at its header byte, and the reset check at its
 status byte, so a write or read that met a busy node is answered busy even
@@ -252,7 +257,10 @@ Tones during clearing             Each word ends either cleared or updated
 Demapper stall                    Tones in flight are stored; ``fft_ready``
                                   stays low while a further tone could not be
                                   stored; nothing is dropped
-Core reset alone                  Tones in flight are dropped; steps and pilot
+Core reset alone                  Tones in flight are dropped, and each
+                                  coefficient and error word that a dropped
+                                  tone would write ends either as before or
+                                  as the tone wrote it; steps and pilot
                                   points become 0; a pending ring access ends
                                   with status 0x03; packets that reach a node
                                   while its core is in reset get 0x03
@@ -277,9 +285,10 @@ Ring reset alone                  Ring output goes to 0 with the frame bit low;
                                   ``ring_clk`` edge after ``ring_rst_n`` rises
                                   is lost and starts nothing, and one from the
                                   third edge on is answered
-Write or read right after a ring  Status 0x02 while an access started before
-reset                             the reset is still running in the core,
-                                  0x01 once it has finished
+Write or read right after a ring  0x01; the new access waits in the core
+reset                             until the one started before the reset has
+                                  finished, so its fetch returns 0x02 until
+                                  both have finished
 Access that ends as the core      Its fetch returns 0x01 or 0x03 (order free)
 reset starts
 Arm while a sync symbol is being  No further tone of that symbol is written
@@ -301,6 +310,8 @@ arm), in any state                a sync symbol whose first tone is seen
                                   before the clearing ends is not captured, so
                                   after held every word holds the captured
                                   error or 0
+CONTROL write of 0x5 (clear and   Clearing starts and the state becomes off
+release), in any state
 Arm during clearing               Armed; clearing runs on to its end, and the
                                   first sync symbol to start after it is
                                   captured

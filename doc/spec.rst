@@ -248,8 +248,9 @@ tone whose index passed the check, and the output buffer has room for it.
 A tone that is offered later waits for the next frame start.
 
 The frame counter is cleared by the core reset. The first frame start is the
-``FRAME_LEN``-th rising ``clk`` edge after the reset ends (the 14th with
-``NUM_CMUL = 2``), and every ``FRAME_LEN``-th edge after it is another. So
+``FRAME_LEN``-th rising ``clk`` edge (the 14th with ``NUM_CMUL = 2``) after
+the second edge after ``rst_n`` rises (with ``test_mode``, after ``rst_n``
+rises), and every ``FRAME_LEN``-th edge after it is another. So
 with a frame start at edge F, the copy is taken at edge F-2, ``fft_ready``
 is loaded at edge F-1 and a tone is accepted at edge F only. ``bc_frame``
 is high in the cycle after every frame start, whether or not a tone was
@@ -322,10 +323,9 @@ writes every sync symbol's errors, so the memories change under a host that
 is reading them. A host reads ERRORS one 32-bit word at a time: a read packet
 and a fetch packet of eight bytes each, at one byte per ``ring_clk`` cycle.
 The read finishes in the core about 6 to 7 cycles after its status byte
-enters node 0 (three synchronizer flops each way and a few ``clk`` cycles),
-so a fetch sent right behind its read always returns busy. A host that
-leaves 5 idle cycles between the two takes 21 cycles (840 ns) a word, and
-one that waits for each reply to come round the ring (6 cycles through node
+enters node 0 (three synchronizer flops each way and a few ``clk`` cycles).
+A host that leaves 5 idle cycles between the two takes 21 cycles (840 ns) a
+word, and one that waits for each reply to come round the ring (6 cycles through node
 0, the four partitions and the return register) before sending the next
 packet takes 8 + 6 + 8 + 6 = 28 cycles (1.12 us). The four memories hold
 8,192 words (four partitions, 1,024 tones, two lanes), so a full read takes
@@ -465,8 +465,9 @@ ring nodes, drives ``ring_out`` to zero and clears the core end of each
 handshake, so no new access can start. An access already started in the
 core finishes, and the datapath runs on with the steps and pilot points that
 it holds. No port accepts a transfer while the logic behind it is in reset:
-``fft_ready`` is low from the first edge of the core reset until the frame
-counter's first frame start after it.
+``fft_ready`` is low after the second ``clk`` edge after ``rst_n`` falls
+(with ``test_mode``, from the fall) until the frame counter's first frame
+start after the reset.
 
 The 120 ns are enough for the handshakes too. After a ring reset the core
 end is cleared within four ``clk`` cycles (46 ns), while the synchronized
@@ -510,9 +511,14 @@ Ring reset alone, request not    The core never takes it, because the reset
 yet taken by the core            copy arrives no later than the toggle.
 Ring reset alone, access         The access finishes and is not reported. A
 running in the core              write or read sent after the reset gets
-                                 0x02 until it has finished, and 0x01 after.
+                                 0x01. The new access waits in the core
+                                 until the one started before the reset has
+                                 finished, so its fetch returns 0x02 until
+                                 both have finished.
 Core reset alone, node idle      No replay and no acknowledge. Packets get
-                                 0x03 while the node sees the reset.
+                                 0x03 while the node sees the reset. A fetch
+                                 returns the outcome and data of the last
+                                 access, as before the reset.
 Core reset alone, access         The fetch returns 0x03. A write that had
 pending                          reached its register or memory before the
                                  reset may have taken effect.
