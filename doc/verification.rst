@@ -121,9 +121,9 @@ less exactly than a check needs.
   as no tone goes back to the old value after one has used the new.
 * *Reads during traffic.* A coefficient or error read may return any word
   that the slot held from the time the read was sent.
-* *Fetch data with status 0x03 or 0x04.* The interface does not give the data
-  bytes, so they are not checked. With 0x01 after a read they hold its
-  result, and with 0x02 they are unchanged.
+* *Fetch data with status 0x03 or 0x04.* The interface leaves the data bytes
+  as sent, but the bench does not check them there, which is a gap. With 0x01
+  after a read they hold its result, and with 0x02 they are unchanged.
 * *Ring write beside other tones.* A coefficient write waits only for tones of
   its own index, so at full rate with other indices it must finish within
   four fetches.
