@@ -25,16 +25,15 @@ except = ["u_snapshot.*", "u_registers.u_node.acc_wdata*", "eco_clock_leaf*"]
 reason = "ports, pins, pin order and outline are the chip's integration of 1.0.1; placement keeps every cell of 1.0.1 where it was; the clock tree keeps its cells and places, and gains only the sixteen new registers as sinks, which except names"
 
 # Goals of the ECO. No cell of 1.0.1 moves, goes or changes size. The change
-# adds the 89 cells of the snapshot module, 28 hand gates, buffers and
+# adds the 91 cells of the snapshot module, 28 hand gates, buffers and
 # registers at node 0, one buffer that splits a full enable net and four
-# clock leaf buffers for the new registers, 122 in all. Only the nets whose
-# pins change are routed again, with every other net held as it was: the 122
-# new nets and 64 of 1.0.1's, 186, which the ECO stage lists in
+# clock leaf buffers for the new registers, 124 in all. Only the nets whose
+# pins change are routed again, with every other net held as it was: the 124
+# new nets and 63 of 1.0.1's, 187, which the ECO stage lists in
 # 6_0_eco_changed_nets.txt. Sign-off counts one more: a compare of the NETS
 # and SPECIALNETS sections of the two DEFs finds no other net whose wiring
-# differs, and the same count of one over that compare stood in runs eco-1
-# (322 against 321) and eco-2 (180 against 179). The ceiling is 187, and the
-# README lists the one net as not explained.
+# differs, and sign-off has counted one net over that compare in every ECO
+# run. The ceiling is 188, and the README lists the one net as not explained.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -49,8 +48,8 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 122
+max = 124
 
 [[goal]]
 figure = "nets_rerouted"
-max = 187
+max = 188
