@@ -221,7 +221,7 @@ and ``reset_ring`` below give only what the patch adds to them.
      - An arm during data traffic, with STATUS polled to read exactly armed, capturing and held; the held words against the model (the captured symbol at every tone it carries, older words elsewhere); three more sync symbols, two of them back to back, that change nothing. Re-arm while held, release while armed, sync symbols written again. An arm in a gap of a sync symbol and one at full rate, where the rest of that symbol is not written and the next is captured. Symbols ending at tone 1023 (1023 alone too), sync followed by data and by sync, ERRORS reads while capturing and while held. Sync tones 0 to 99 followed at full rate by 200 to 299 after an arm: both parts are written, STATUS shows capturing, a data tone then moves it to held, and two more such symbols change nothing.
      - T1, T2, T7, T9
    * - ``test=snapshot_meet``
-     - Arm while armed, capturing and held; release while capturing, armed and held; clear while armed (a sync symbol seen during the clearing is not captured), while capturing (back to armed) and while held (words 0, state held); arm and release during clearing, which must end about 1,025 cycles after its write and not start again; a release while held during a clearing that 120 sync tones at full rate meet, after which the state reads off, the clearing ends in time, and each tone's word reads 0 or its error (the other words 0); CONTROL writes of 0x3, 0x5, 0x6 and 0x7.
+     - Arm while armed, capturing and held; release while capturing, armed and held; clear while armed (a sync symbol seen during the clearing is not captured), while capturing (back to armed) and while held (words 0, state held); arm and release during clearing, which must end about 1,025 cycles after its write and not start again; a release while held during a clearing that 120 sync tones at full rate meet, after which the state reads off, the clearing ends in time, and each tone's word reads 0 or its error (the other words 0); CONTROL writes of 0x3, 0x5, 0x6 and 0x7. Last, a clear-only write while armed whose clearing starts at the return edge of a sync symbol's first tone (tones 442 to 453 at full rate). Since no port shows that edge, ``ring_clk`` is stretched to move the write's status byte later in 4 ns steps until tone 442's word, read before the clearing reaches it, holds its error after the previous write left it at 0. A request takes effect a fixed number of ``clk`` edges after its status byte, so the clearing then started exactly at that edge. Tone 443's word must read 0, STATUS must read armed through the clearing, and the next sync symbol (tones 500 to 511) must be captured whole.
      - T2, T4, T6, T7
    * - ``test=snapshot_resets``
      - A core reset, then a ring reset, alone in each state (off, armed, capturing, held), with tones running and a STATUS read sent in the first ring cycle after the reset. After a core reset the state reads off, sync symbols are written again and the symbol of the first tone after it is not captured; after a ring reset the state is kept, an arm already taken by the core holds, and the ring output reads 0 at the reset's end. A core reset 30 to 100 cycles into a clearing of the error memories, with tones 0 to 255 holding errors: STATUS reads off and not clearing, and 1,200 cycles later the words below one tone read 0 and the rest keep their errors. That tone must lie where the reset's time puts it.
@@ -265,8 +265,8 @@ specification's 6 to 7, and a gap of 5 leaves one cycle to spare. The two
 clocks are close to 7:2, and their phase drifts by about 13 ns over the idle
 sweep, more than one ``clk`` period, so the crossings are met at every phase.
 
-Each new check was seen to fail once on a copy of the RTL broken by hand, or
-on a wrong expectation:
+Each new check was seen to fail once on a copy of the RTL broken by hand, on
+the RTL before the fix of the fault that it covers, or on a wrong expectation:
 
 ============================================== ======================= ================================
 Broken copy                                    Run                     Failure
@@ -277,6 +277,9 @@ no rule for tone 1023                          ``snapshot``            STATUS 2,
 held state writes                              ``snapshot``            error word mismatch
 capturing writes the next symbol's first tone  ``snapshot``            error word mismatch
 a clear keeps capturing                        ``snapshot_meet``       STATUS 2, expected 1
+clear while armed loses to a tone (before fix) ``snapshot_meet``       tone 443 written; STATUS 3,
+                                                                       expected 1; the 96 words of
+                                                                       tones 500 to 511 read 0
 release wins over arm for 0x6                  ``snapshot_meet``       STATUS 0, expected 1
 STATUS bits swapped                            ``snapshot``            STATUS 2, expected 1
 a ring reset clears the state                  ``snapshot_resets``     STATUS 0, expected 1
