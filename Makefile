@@ -77,6 +77,18 @@ equiv-placed: place-part $(PART_NETLIST)
 bench:
 	signoff run signoff/xtc_top.toml --only lock,design,bench --out build/so_bench
 
+# The bench's coefficient write starved by tones of its index, on a copy of the RTL
+# with four multipliers
+CMUL4_RTL = build/cmul4/rtl
+.PHONY: bench-cmul4
+bench-cmul4:
+	@rm -rf $(CMUL4_RTL); mkdir -p $(CMUL4_RTL)
+	@cp rtl/*.sv $(CMUL4_RTL)/
+	@sed -i 's/^\(  parameter int NUM_CMUL = \)2;/\14;/' $(CMUL4_RTL)/xtc_pkg.sv
+	@grep -q '^  parameter int NUM_CMUL = 4;' $(CMUL4_RTL)/xtc_pkg.sv || { echo "NUM_CMUL not set in $(CMUL4_RTL)/xtc_pkg.sv"; exit 1; }
+	signoff run signoff/xtc_top.toml -D design_file=designs/xtc_top_cmul4.json --only lock,design,bench \
+	  --out build/so_bench_cmul4
+
 # Coverage of the RTL by the bench, and the mutants of both levels
 .PHONY: verify
 verify:
@@ -115,7 +127,7 @@ define run_steps
 endef
 
 # Landing checks
-CI_STEPS = verify eco-verify place-part equiv-placed early-part early-top floorplan-check antenna-case splice-case
+CI_STEPS = verify bench-cmul4 eco-verify place-part equiv-placed early-part early-top floorplan-check antenna-case splice-case
 .PHONY: ci
 ci:
 	$(call run_steps,$(CI_STEPS))

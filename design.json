@@ -35,7 +35,8 @@
     "files": ["tb/xtc_model.sv", "tb/xtc_tb.sv"],
     "inc": [],
     "plusargs": ["+test=workload", "+test=frames", "+test=short", "+test=reset_core", "+test=reset_both",
-                 "+test=reset_ring", "+test=live_regs", "+test=stalls", "+test=ring"]
+                 "+test=reset_ring", "+test=live_regs", "+test=stalls", "+test=ring",
+                 "+test=ring_starved"]
   },
   "spec": "doc/spec.rst",
   "model": "tb/xtc_model.sv",

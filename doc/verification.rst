@@ -75,6 +75,9 @@ Runs
    * - ``test=ring``
      - Nodes 5 to 7 and operation none, every gap of the register map, read-only and write-only registers, register bits, a busy node (two writes, and a fetch right behind a read at each node), clearing with reads in it and its time at each node, then 60 random ring accesses during traffic.
      - 
+   * - ``test=ring_starved``
+     - Tones 300, 301 and 302 back to back, 180 in all, so tone 300 comes every third frame, the fastest that the index check allows. After its sixth tone, at a random phase, a coefficient write of tone 300 goes to its partition, followed by fetches back to back. The written line runs with step 0, so its word changes only by that write. The first fetch that returns ok must come within the bound below, the outputs of tone 300 must match the model with the write landing between two of its tones, and the slot must then read back exactly as written. It runs with both multiplier counts (``make bench-cmul4`` for four).
+     - 
 
 Every run starts from power-up with both resets, checks that a fetch with no
 access since reset returns ok with data 0 and that every ID reads right, and
@@ -87,7 +90,9 @@ Figures
 Every run ends with ``FIGURE latency_cycles`` (17 on every tone) and a line
 with the tones accepted, taken and dropped by core resets. The workload run
 also prints ``FIGURE symbol_cycles``, 14,339 cycles from the first accepting
-edge of a symbol to the last take, against 21,875. ``test=live_regs`` prints
+edge of a symbol to the last take, against 21,875. ``test=ring_starved``
+prints ``FIGURE ring_write_cycles`` and the two tones of its index between
+which the write landed. ``test=live_regs`` prints
 how many tones fell between each parameter write and its fetch and which value
 they used, and ``test=ring`` the number of writes and fetches answered busy
 and when each node's STATUS was seen to fall after CONTROL (about 1,047
@@ -127,6 +132,20 @@ less exactly than a check needs.
 * *Ring write beside other tones.* A coefficient write waits only for tones of
   its own index, so at full rate with other indices it must finish within
   four fetches.
+* *Ring write starved by its own index.* The specification gives no time
+  for a ring write, so ``test=ring_starved`` takes it from the schedule. The
+  write's time counts from its status byte at the node to the status byte of
+  the first fetch that returns ok. Tones of one index every third frame
+  leave the ring write slots free for that index in one frame of three. The
+  request's crossing, the write and its acknowledge take 7 ``clk`` cycles,
+  and the acknowledge's crossing back (4 ``ring_clk`` cycles) and the next
+  fetch's trip to the node's status byte (15) take 19 ``ring_clk`` cycles.
+  The bound is therefore three frames plus 74 cycles, 98 cycles with four
+  multipliers and 116 with two. Tones accepted before the write's status
+  byte leaves the node must use the old word, and a tone that is not yet
+  written back when the ok fetch passes the node must use the new one.
+  Between the two, the outputs decide where the write landed, and no tone may
+  use the old word after one has used the new.
 * *Busy fetch.* With three flops in each direction of the handshake, a fetch
   sent right behind a read still finds it running. ``test=ring`` requires at
   least one such busy answer.
@@ -148,10 +167,28 @@ driver, the demapper and the first byte of an immediate packet).
 Results
 -------
 
-On the RTL all nine runs pass in 6.4 s together. They reach 100% of the
-lines (656) and 99.6% of the branches (280 of 281). The branch left is the
+On the RTL all ten runs pass in 5.3 s together. They reach 100% of the
+lines (668) and 99.7% of the branches (286 of 287). The branch left is the
 ``test_mode`` bypass of the reset synchronizers, because the testbench holds
 ``test_mode`` low. The scan shift simulation runs that path.
+
+``make bench-cmul4`` copies the RTL to ``build/cmul4/rtl`` with
+``NUM_CMUL = 4`` and runs ``test=ring_starved`` on the copy through
+sign-off's bench, in about 21 s with the build. It is one of the landing
+checks. The write times over 60 seeds, in cycles, come in steps of one
+fetch (28 cycles):
+
+=================================================== ================== ==================
+RTL                                                 ``NUM_CMUL = 2``   ``NUM_CMUL = 4``
+=================================================== ================== ==================
+as it stands                                        56 or 84 (bound    56 or 84 (bound
+                                                    116)               98)
+ring writes at SRAM offset 4 only with a frame of 8 as above           1,316, run fails
+=================================================== ================== ==================
+
+In the second copy a tone of the starved index is in flight at every offset
+4, so the fetch returns busy until the last of those tones has been written
+back, and the write lands after it.
 
 Mutants, with the draw of sign-off's default seed (the partition's draw runs
 this testbench on ``dut.u_part0``):

@@ -1,9 +1,10 @@
 include = ["signoff/xtc_top.limits.toml", "signoff/xtc_top_power.toml", "signoff/xtc_top_settings.toml"]
-design = "design.json"
+design = "$design_file"
 # Four partitions make the decks and extraction of the flat top long, so every time-out is doubled
 patience = 2
 
 [vars]
+design_file = "design.json"
 results = "build/pnr/xtc_top/results/ihp-sg13g2/xtc_top/base"
 part = "build/pnr/xtc_part/results/ihp-sg13g2/xtc_part/base"
 

@@ -1870,6 +1870,217 @@ module xtc_tb;
       return total;
     endfunction
 
+    // Coefficient write starved by tones of its index
+    //
+    // Tones X, Y and Z go back to back, so a tone of X is in flight in two
+    // frames of every three, and a ring write to X can only land in the
+    // third. The written line runs with step 0, so its word changes only by
+    // the ring write and must read back exactly as written.
+    tone_record starved_records[$];
+    coef_word_t starved_new;
+    int starved_line;
+    int starved_tone;
+    bit starved_open = 1'b0;
+    bit starved_stream_done = 1'b0;
+    bit starved_poll_done = 1'b0;
+    realtime starved_start = 0.0;
+    realtime starved_done = -1.0;
+
+    // The written word stays a candidate of X from the write's status byte
+    // until a fetch has returned ok, because the outputs of X decide where it landed.
+    task keep_starved_candidate();
+      while (!(starved_stream_done && starved_poll_done)) begin
+        @(negedge clk);
+        if (starved_open && $realtime >= starved_start) begin
+          cand_t list[$];
+          bit found = 1'b0;
+          cand_t written;
+          get_cands(starved_line, starved_tone, list);
+          foreach (list[index])
+            if (list[index].c == starved_new)
+              found = 1'b1;
+          if (!found) begin
+            written.c = starved_new;
+            written.seq = -1;
+            written.mask = 0;
+            list.push_back(written);
+            set_cands(starved_line, starved_tone, list);
+          end
+        end
+      end
+    endtask
+
+    // Sends the write, then fetches back to back until one returns ok
+    task starved_write(int node, int address, int value);
+      packet_t write_packet = make_packet(OP_WRITE, node, address, value);
+      packet_t fetch_packet = make_packet(OP_FETCH, node, 0, 32'hA5C3_5A3C);
+      longint entries[$];
+      longint entry;
+      longint write_entry;
+      int fetches = 0;
+      bit settled = 1'b0;
+
+      ring_send(write_packet, write_entry);
+      entries.push_back(write_entry);
+      starved_start = ring_time(write_entry + 7 + hop_of(node));
+      starved_open = 1'b1;
+
+      while (entries.size() > 0 || (!settled && fetches < 200)) begin
+        if (!settled && fetches < 200) begin
+          ring_send(fetch_packet, entry);
+          entries.push_back(entry);
+          fetches++;
+        end else begin
+          @(posedge ring_clk);
+        end
+
+        // Replies in the order sent, the write's first
+        while (entries.size() > 0 && ring_edges >= entries[0] + 15) begin
+          bit is_write = (entries[0] == write_entry);
+          longint first = entries.pop_front();
+          packet_t reply;
+          if (!replies.exists(first + 6)) begin
+            fail($sformatf("packet to node %0d sent at ring edge %0d did not return", node, first));
+            continue;
+          end
+          reply = replies[first + 6];
+          replies.delete(first + 6);
+          if (is_write) begin
+            ring_check_reply(write_packet, reply, first);
+            if (reply[7] != ST_OK)
+              fail($sformatf("coefficient write answered %0d", reply[7]));
+          end else begin
+            ring_check_reply(fetch_packet, reply, first);
+            if (!settled && reply[7] == ST_OK) begin
+              settled = 1'b1;
+              starved_done = ring_time(first + 7 + hop_of(node));
+              starved_open = 1'b0;
+            end else if (!settled && reply[7] != ST_BUSY) begin
+              fail($sformatf("fetch after the coefficient write answered %0d", reply[7]));
+            end
+          end
+        end
+      end
+      if (!settled)
+        fail($sformatf("coefficient write still busy after %0d fetches", fetches));
+      starved_poll_done = 1'b1;
+    endtask
+
+    task test_ring_starved();
+      int tones[$] = '{300, 301, 302};
+      int node;
+      int slot = $urandom_range(6);
+      int written_i = random_between(512, 2047) * ($urandom_range(1) ? 1 : -1);
+      int written_q = random_between(512, 2047) * ($urandom_range(1) ? 1 : -1);
+      int value = {8'h00, 12'(written_i), 12'(written_q)};
+      int bound;
+      int cycles;
+      int first_new = -1;
+      int last_old = -1;
+      int status;
+      int read_value;
+
+      power_up();
+      clear_all();
+      set_crosstalk();
+      random_params();
+      starved_line = $urandom_range(7);
+      starved_tone = tones[0];
+      node = (starved_line >> 1) + 1;
+      write_param(starved_line, 1'b0, 0);
+      measure_frame();
+      drain();
+
+      // Bound: three frames, since X leaves one free frame in three, 7 clk
+      // cycles for the request's crossing, the write and its acknowledge, and
+      // 19 ring_clk cycles for the acknowledge's crossing (4) and for the next
+      // fetch, sent back to back, to reach the node (8) and its status byte (7).
+      bound = 3 * frame + 7 + int'($ceil(19.0 * RING_PERIOD / clk_period));
+      starved_new = model.coef[starved_line][starved_tone];
+      starved_new[slot].i = value[23:12];
+      starved_new[slot].q = value[11:0];
+
+      // 180 tones at full rate, the write sent after the sixth tone of X at a random phase
+      phase("coefficient write starved by tones of its index");
+      starved_records.delete();
+      starved_stream_done = 1'b0;
+      starved_poll_done = 1'b0;
+      starved_done = -1.0;
+      first_accept_edge = -1;
+      fork
+        begin
+          for (int count = 0; count < 180; count++) begin
+            offer(make_tone(tones[count % 3], 1'b0));
+            if (count % 3 == 0)
+              starved_records.push_back(outstanding[$]);
+          end
+          if (clk_edges - first_accept_edge != 179 * frame)
+            fail($sformatf("180 tones were accepted in %0d cycles, not at full rate",
+                           clk_edges - first_accept_edge));
+          idle(1);
+          starved_stream_done = 1'b1;
+        end
+        begin
+          repeat (16 * frame + $urandom_range(3 * frame - 1)) @(posedge clk);
+          starved_write(node, coef_address(starved_line, starved_tone, slot), value);
+        end
+        keep_starved_candidate();
+      join
+      drain();
+
+      // Write latency against the bound
+      if (trace_on)
+        $display("write from %0.3f ns to %0.3f ns", starved_start, starved_done);
+      if (starved_done >= 0.0) begin
+        cycles = int'((starved_done - starved_start) / clk_period);
+        $display("FIGURE ring_write_cycles %0d", cycles);
+        if (cycles > bound)
+          fail($sformatf("coefficient write to tone %0d took %0d cycles, bound %0d", starved_tone, cycles,
+                         bound));
+      end
+
+      // The word used by every tone of X
+      foreach (starved_records[index]) begin
+        tone_record record = starved_records[index];
+        bit used_old = 1'b0;
+        bit used_new = 1'b0;
+        for (int parent = 0; parent < record.parents[starved_line].size(); parent++) begin
+          if (record.parents[starved_line][parent].c == starved_new)
+            used_new = 1'b1;
+          else
+            used_old = 1'b1;
+        end
+        if (trace_on)
+          $display("tone %0d number %0d accepted at edge %0d: old %0d, written %0d", starved_tone, index,
+                   record.accept_edge, used_old, used_new);
+        if (used_old && !used_new) begin
+          if (first_new >= 0)
+            fail($sformatf("tone %0d number %0d used the old word after number %0d used the written one",
+                           starved_tone, index, first_new));
+          last_old = index;
+        end
+        if (used_new && !used_old && first_new < 0)
+          first_new = index;
+        if (starved_done >= 0.0 && used_old && !used_new
+            && record.accept_time + real'(write_offset(starved_line)) * clk_period >= starved_done)
+          fail($sformatf("tone %0d number %0d, in flight when the fetch returned ok, did not use the written word",
+                         starved_tone, index));
+      end
+      if (first_new >= 0)
+        $display("note: the write landed after tone %0d number %0d and before number %0d of %0d", starved_tone,
+                 last_old, first_new, starved_records.size());
+      else
+        $display("note: no tone %0d used the written word", starved_tone);
+
+      // Ring reads: the written slot exactly, then every word of the three indices
+      ring_read(node, coef_address(starved_line, starved_tone, slot), read_value, status);
+      if (status == ST_OK && read_value != value)
+        fail($sformatf("coefficient line %0d tone %0d slot %0d reads %06h, written %06h", starved_line,
+                       starved_tone, slot, read_value, value));
+      read_coefficients(tones, 1'b1);
+      $display("FIGURE latency_cycles %0d", worst_latency);
+    endtask
+
     task test_stalls();
       int tones[$] = '{10, 11, 12, 13, 14, 15, 16, 17};
       power_up();
@@ -2361,6 +2572,7 @@ module xtc_tb;
       "workload": tb.test_workload();
       "frames": tb.test_frames();
       "short": tb.test_short();
+      "ring_starved": tb.test_ring_starved();
       "reset_core": tb.test_reset_core(1'b0);
       "reset_both": tb.test_reset_core(1'b1);
       "reset_ring": tb.test_reset_ring();

@@ -238,8 +238,9 @@ OpenROAD-flow-scripts, the IHP SG13G2 kit under `$PDK_ROOT`, and the
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the landing checks, which `.ci/run` calls: the bench with coverage and mutants on 1.0.1's RTL and on release 1.1's patched RTL, the partition through placement, its equivalence, early constraint checks of both levels, floorplan check, antenna check case, DEF splice case |
+| `make ci` | the landing checks, which `.ci/run` calls: the bench with coverage and mutants on 1.0.1's RTL, its starved coefficient write with four multipliers, the bench on release 1.1's patched RTL with coverage and mutants, the partition through placement, its equivalence, early constraint checks of both levels, floorplan check, antenna check case, DEF splice case |
 | `make bench` | the testbench runs on 1.0.1's RTL |
+| `make bench-cmul4` | the testbench's coefficient write starved by tones of its index, on a copy of the RTL with `NUM_CMUL = 4` |
 | `make eco-src` | release 1.1's sources: 1.0.1's RTL and bench with the patches of `eco/` applied, in `build/eco/src` |
 | `make eco-bench`, `make eco-verify` | the patched bench on the patched RTL, and with coverage and mutants |
 | `make eco-bench-base` | 1.0.1's bench, unchanged, on the patched RTL and on the ECO top's netlist |
