@@ -132,8 +132,8 @@ Third round: error snapshot
    * - T1
      - serious
      - Armed, and a release takes effect at the return edge of a sync symbol's first tone: the tone's own move to capturing and the release both claim the state
-     - The tone is judged, and written or not, in the state before the edge; the state after the edge is the one the request sets (arm, then release, then a clearing while capturing, before any tone's move)
-     - Not visible at the ports. Bench run ``test=snapshot`` tries every edge of the arm's window for the tones judged in it and fails if the outcome depends on the edge; sign-off's equivalence carries the RTL's priority to the ECO netlist
+     - The tone is judged, and written or not, in the state before the edge; the state after the edge is the one the request sets (arm, then release, then a clearing, before any tone's move in every state)
+     - Not visible at the ports. Bench run ``test=snapshot`` tries every edge of the arm's window for the tones judged in it and fails if the outcome depends on the edge; ``test=snapshot_meet`` moves a clear-only write until its clearing starts at a sync symbol's first return edge, found from the words written; sign-off's equivalence carries the RTL's priority to the ECO netlist
    * - T2
      - serious
      - "The edge at which the core takes the write" and "the edge that starts a clearing" are one ``clk`` edge apart, and neither is visible at a port

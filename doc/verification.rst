@@ -419,5 +419,7 @@ therefore collect their counts in queues.
 This point is left open:
 
 * The rule for a request at a tone's return edge (T1) is not visible at the
-  ports. The window check above covers its outcomes, and sign-off's
-  equivalence carries the RTL's rule to the netlist.
+  ports. The window check above covers its outcomes, ``test=snapshot_meet``
+  reaches that edge for a clear while armed by moving the write until the
+  words show it, and sign-off's equivalence carries the RTL's rule to the
+  netlist. An arm or a release is not aimed at the edge in this way.
