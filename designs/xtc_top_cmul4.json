@@ -56,7 +56,8 @@
     ],
     "inc": [],
     "plusargs": [
-      "+test=ring_starved"
+      "+test=ring_starved",
+      "+test=ring"
     ]
   },
   "spec": "doc/spec.rst",

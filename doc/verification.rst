@@ -125,7 +125,10 @@ less exactly than a check needs.
   returns ok uses the new one, and the tones between may use either, as long
   as no tone goes back to the old value after one has used the new.
 * *Reads during traffic.* A coefficient or error read may return any word
-  that the slot held from the time the read was sent.
+  that the slot held from the time the read was sent. The bench keeps the
+  record of every tone accepted after the read was sent until the read has
+  been checked, because with four multipliers two tones of one index can
+  pass while a read is under way.
 * *Fetch data with status 0x03 or 0x04.* The interface leaves the data bytes
   as sent, but the bench does not check them there, which is a gap. With 0x01
   after a read they hold its result, and with 0x02 they are unchanged.
@@ -173,8 +176,8 @@ lines (668) and 99.7% of the branches (286 of 287). The branch left is the
 ``test_mode`` low. The scan shift simulation runs that path.
 
 ``make bench-cmul4`` copies the RTL to ``build/cmul4/rtl`` with
-``NUM_CMUL = 4`` and runs ``test=ring_starved`` on the copy through
-sign-off's bench, in about 21 s with the build. It is one of the landing
+``NUM_CMUL = 4`` and runs ``test=ring_starved`` and ``test=ring`` on the
+copy through sign-off's bench. It is one of the landing
 checks. The write times over 60 seeds, in cycles, come in steps of one
 fetch (28 cycles):
 
@@ -197,7 +200,7 @@ this testbench on ``dut.u_part0``):
 Level        All (bar 85%)          Control (bar 70%)      Survivors
 ============ ====================== ====================== ==========
 ``xtc_top``  29 of 30 (96.7%)       20 of 20 (100%)        1
-``xtc_part`` 28 of 30 (93.3%)       18 of 20 (90%)         4
+``xtc_part`` 27 of 30 (90.0%)       18 of 20 (90%)         5
 ============ ====================== ====================== ==========
 
 No survivor changes an output that a legal stimulus can show:
@@ -205,8 +208,8 @@ No survivor changes an output that a legal stimulus can show:
 * ``xtc_slicer``, bit 0 of the sample stuck at 0 in the clamp test
   ``x > 8191``. The bound is odd and the next value even, so the test gives
   the same answer for every sample. The same holds for bit 15 of
-  ``sum + 1024`` in the lane's test ``x < -32768``, which the proof settled
-  in the partition's draw.
+  ``sum + 1024`` in the lane's test ``x < -32768``, a survivor of the
+  partition's draw.
 * ``xtc_part``, ring writes also allowed at the SRAM offsets 0 and 1. Such a
   write is decided before the next tone is accepted, so the tone reads the
   ring's value, which the ports cannot tell from a write that finished before

@@ -116,6 +116,7 @@ module xtc_tb;
   tone_record outstanding[$];
   tone_record journal[$];
   int next_seq = 0;
+  longint read_sent_edge = -1;
 
   // Steps and pilot points as the core holds them
   int step_now [LINES];
@@ -327,8 +328,12 @@ module xtc_tb;
       return (offset == 0) ? edge_number : edge_number + (frame - offset);
     endfunction
 
+    // A read sent during traffic can see the word of a tone accepted after it
+    // and return over a hundred cycles later, so tones accepted since it was
+    // sent are kept until it has been checked.
     function void retire_journal();
-      while (journal.size() > 0 && journal[0].accept_edge + 3 * frame + 30 < clk_edges)
+      longint horizon = (read_sent_edge >= 0) ? read_sent_edge : clk_edges;
+      while (journal.size() > 0 && journal[0].accept_edge + 3 * frame + 30 < horizon)
         void'(journal.pop_front());
     endfunction
 
@@ -2184,10 +2189,12 @@ module xtc_tb;
           end
           2, 3: begin
             cand_t earlier[$];
+            read_sent_edge = clk_edges;
             allowed_words(line, tone, earlier);
             ring_read(node, coef_address(line, tone, slot), value, status);
             if (status == ST_OK)
               check_coef_value(line, tone, slot, value, 1'b0, earlier);
+            read_sent_edge = -1;
           end
           4, 5: begin
             tone_locked[tone] = 1'b1;
@@ -2209,10 +2216,12 @@ module xtc_tb;
           end
           6: begin
             sample_t earlier[$];
+            read_sent_edge = clk_edges;
             allowed_errors(line, tone, earlier);
             ring_read(0, errors_address(line, tone), value, status);
             if (status == ST_OK)
               check_error_value(line, tone, value, 1'b0, earlier);
+            read_sent_edge = -1;
           end
           7: begin
             ring_read(node, REG_STEP + (line & 1), value, status);
