@@ -177,9 +177,10 @@ lines (668) and 99.7% of the branches (286 of 287). The branch left is the
 
 ``make bench-cmul4`` copies the RTL to ``build/cmul4/rtl`` with
 ``NUM_CMUL = 4`` and runs ``test=ring_starved`` and ``test=ring`` on the
-copy through sign-off's bench. It is one of the landing
-checks. The write times over 60 seeds, in cycles, come in steps of one
-fetch (28 cycles):
+copy through sign-off's bench. It is one of the landing checks. The bench's
+other runs passed once with four multipliers, outside the landing checks, at
+commit ``0b4522c``. The write times of ``test=ring_starved`` over 60 seeds,
+in cycles, come in steps of one fetch (28 cycles):
 
 =================================================== ================== ==================
 RTL                                                 ``NUM_CMUL = 2``   ``NUM_CMUL = 4``

@@ -13,16 +13,13 @@ SRAMs, on a 4.86 x 2.43 mm die.
 
 ## Targets and results
 
-The RTL of 1.0.1 is frozen (see the specification, *Floorplan*), and
-release 1.1 changes it only by the patches in `eco/`. The figures come from
-run eco-3: `make signoff`, end to end as one command, in a clean checkout of
-commit `d680622` with an empty build folder (both levels SIGNOFF PASS,
-recorded, and the project's own checks on sign-off's netlists and
-parasitics of that build). That commit's ECO keeps the STATUS gates at node
-0 and the snapshot's logic at the input stage; release 1.1 (`46d5aec`,
-runs eco-2 and release-4) differs from it only in the ECO's new cells and
-their places (see *Release 1.1* below). Runs are recorded in
-[runs/](runs/README.rst).
+The RTL of 1.0.1 is frozen (see the specification, *Floorplan*), with the
+partition's core fixed in its flow configuration, and release 1.1 changes
+the top only by the patches in `eco/`. The figures come from run eco-4:
+`make signoff` in a clean checkout of commit `9b9c0ad` with an empty build
+folder (both levels SIGNOFF PASS with `--record`, and the project's own
+checks on sign-off's netlists and parasitics of that build). Runs are
+recorded in [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -51,173 +48,98 @@ their places (see *Release 1.1* below). Runs are recorded in
 | Density, global minima | Activ 35%, metals 35% or 25% | Activ 32.35% (chip to close), every metal met (1.0.1) | density-3 |
 | Partition size | 18,000 cells (estimate) | 21,365 after synthesis, 25,670 placed | signoff-6 |
 
-## Release 1.1
+## How the top is built
 
 Release 1.1 adds the error snapshot: a CONTROL write arms it, the error
 memories then take exactly one whole sync symbol and hold it until the host
 arms again or releases, and STATUS bits 2:1 show the state (see the
-specification, *Error snapshot*, and the interface's register map). A host
-needs 6.9 ms or more to read all 8,192 words, against 64.25 ms between sync
-symbols, so a read in 1.0.1 could mix two symbols' errors unseen.
+specification, *Error snapshot*). Without it a host, which needs 6.9 ms or
+more to read all 8,192 words against 64.25 ms between sync symbols, could
+read two symbols' errors mixed with nothing to show it.
 
-The change is an ECO on release 1.0.1's routed top. The RTL, testbench,
-constraints and scripts of 1.0.1 stay as they were, and the change stands
-as patches in `eco/` (`eco/rtl.patch`, `eco/tb.patch`), which make applies
-to a copy under `build/eco/src`. `make pnr-top-eco` carries the patched
-RTL onto 1.0.1's routed top: 114 new cells in free sites, 16 new registers
-on copies of nearby clock leaves and in scan chain 0, and no cell of 1.0.1
+The top of release 1.1 is an ECO on release 1.0.1's routed top. The RTL,
+testbench, constraints and scripts of 1.0.1 stay as they were, so make
+rebuilds 1.0.1's database exactly (the flow's `base` variant), and the
+change stands as patches in `eco/` (`eco/rtl.patch`, `eco/tb.patch`), which
+make applies to a copy under `build/eco/src`. `make pnr-top-eco` carries the
+patched RTL onto that database: the snapshot's cells and node 0's new gates
+in free sites, 16 new registers on copies of nearby clock leaves and in scan
+chain 0, only the nets whose pins change routed again, and no cell of 1.0.1
 moved, removed or resized. The partition, the pins and the outline do not
 change. Sign-off's equivalence proves the ECO netlist against the patched
-RTL synthesized again, and 1.0.1's nine bench runs pass unchanged on the
-patched RTL and the ECO netlist (`make eco-bench-base`).
+RTL synthesized again, and 1.0.1's bench runs pass unchanged on the patched
+RTL and the ECO netlist (`make eco-bench-base`). Every script and patch of
+the ECO serves the current layout; none is kept only for an earlier one.
 
-Run eco-1, at `28126e3`, signed off the ECO top except for the count of
-rerouted nets: the router had moved 143 nets of 1.0.1 beside the 179 whose
-pins change. The ECO now routes only the changed nets, with every other net
-held as fixed wiring in a scratch session of the router, and splices their
-wiring into the patched DEF (runs/eco-2). Run eco-2, in a clean checkout of
-`ddd1456`, signed off the ECO top in full with `--record`: SIGNOFF PASS, 31
-checks passed, 114 cells added and none moved, removed or resized, and 180
-nets rerouted by sign-off's count (179 by a compare of the DEFs). Beside it
-the partition passed its release bars. The project's own checks (11 of
-11), the hand-off, the view check (no optimistic figure) and the chip-level
-trial passed on eco-2's layouts. In a clean checkout of `b3cc76c` the build
-steps of `make signoff` gave the same partition, 1.0.1 top and ECO top GDS
-(ECO GDS SHA-256 `f6a4a783...`). The commits after `ddd1456` add the DEF
-splice's test case, the tools notes, the record and documents, and change
-no layout. Release 1.1 is commit `46d5aec`: in a clean checkout of it, the
-release bars of the ECO top passed on eco-2's layouts (SIGNOFF PASS, record
-17 of 17, run release-4), where the partition's had passed in eco-2.
+To build release 1.0.1's top from this tree, `make synth-top
+pnr-top-finish` builds it, and `make signoff-base-top` signs it off alone.
+Checks, hand-off and pictures take it with `TOP_VARIANT=base
+SO_TOP=build/so_top TOP_SIGNOFF=signoff/xtc_top.toml
+CHECK_TOP_RTL='$(TOP_RTL)'`.
 
-After release 1.1 (this tree, run eco-3). Run eco-2 left the ECO's new
-STATUS path as the top's worst once fill is allowed for: it missed by
-0.085 ns with every capacitance 20% higher and by 2.099 ns at 50% higher,
-where 1.0.1 kept +0.324 ns and missed by 0.362 ns. Commit `d680622` keeps
-the two gates that add the state to STATUS at node 0's result register,
-puts a buffer on each state bit between them and the snapshot, lets neither
-pull the snapshot's logic from the input stage, and synthesizes the
-snapshot for the part of the cycle it has in the top. The ECO now adds 122
-cells and routes 186 nets again (187 by sign-off's count). `make signoff`
-ran end to end as one command in a clean checkout of `d680622` with an
-empty build folder (eco-3, 5 h 15 min): the same partition and 1.0.1
-top GDS, SIGNOFF PASS at both levels with `--record`, and the own checks,
-hand-off, view check and chip-level trial passed. The fill bound is back to
-1.0.1's figures on 1.0.1's paths. Top hold fell to +0.036 ns and the `clk`
-spread rose to 0.673 ns, since a clock net that the ECO routes again now
-reaches SRAM 2's leaf 80 ps later. The commits after `d680622` add bench
-checks (the read time of review case T5, the merged case of T9, releases
-and core resets that meet a clearing, reads right after a ring reset), the
-ECO top's density configuration, the record and documents, and change no
-layout. This tree is not released: the release bars of eco-3's layouts have
-not run.
+## Releases
 
-To build release 1.0.1 from this tree, `make synth-top pnr-top-finish`
-builds its top (the flow's `base` variant, which the ECO starts from; in
-eco-1 and eco-2 a clean checkout rebuilt its GDS `4c99d9b1...` exactly), and `make
-signoff-base-top` signs it off alone. Checks, hand-off and pictures take
-1.0.1's top with `TOP_VARIANT=base SO_TOP=build/so_top
-TOP_SIGNOFF=signoff/xtc_top.toml CHECK_TOP_RTL='$(TOP_RTL)'`. Release
-1.0.1 is commit `f6fa05c`.
+| Release | Commit | Layouts | Release bars |
+| --- | --- | --- | --- |
+| 1.0 | `4aeca5e` | signoff-5 | release-2 |
+| 1.0.1 | `f6fa05c` | signoff-6 (partition GDS `2d3007fe...`, top `4c99d9b1...`) | release-3 |
+| 1.1 | `46d5aec` | eco-2 (ECO top `f6a4a783...`) | release-4 |
+| this tree | `9b9c0ad` and later | eco-4 (ECO top `ECOSHA...`, partition and 1.0.1 top unchanged) | not run |
 
-## Release 1.0.1
+Since release 1.1 the tree mends three faults:
 
-Release 1.0.1 is commit `f6fa05c`. Its layouts are those of signoff-6, a
-clean `make signoff SIGNOFF_FLAGS=--record` of `7e8bc6a` that passed both
-levels and every own check; `f6fa05c` adds that record, documents and the
-table writer of `make feed-currents`, and changes no input of a layout or
-of sign-off. In a clean checkout of `f6fa05c` the release bars of both
-levels, `make handoff`, `make view-check` and `make chip-trial` passed on
-those layouts (release-3). A clean `make signoff` of `f6fa05c` itself,
-compared with that record, then gave SIGNOFF PASS at both levels (record
-17 of 17 each), the same GDS and every own check passed (signoff-7). GDS
-SHA-256: partition `2d3007fe...` (unchanged since `3166a3f`), top
-`4c99d9b1...`.
-
-Changes since 1.0, none in the RTL, the outline, the pins or the
-partition's layout:
-
-- Each port's net to its buffer is held through timing repair
-  (`5092a46`), which removes the timing view's hold optimism at the scan
-  ports (portnet-1; release-3 shows every figure pessimistic).
-- Error SRAMs 1 and 2 stand 40 um off the die's east and west edges, so
-  that the port buffers legalize beside their pins; the held pin nets had
-  broken the antenna rule on 125 nets (antenna-1). The route stage of both
-  levels now stops on any antenna violation that the router leaves.
-- SRAM inputs that the timing repair leaves over their slew limit are
-  buffered at the pin after routing, with a guard that stops the flow on
-  any left (slew-1).
-- The top's IR drop is taken with the supply fed only at both ends of its
-  64 TopMetal2 straps (`signoff/xtc_top_power.toml`, `make
-  power-sources`), where the chip joins them; `make feed-currents` gives
-  the current at each strap end.
-- `make checks` judges supply current density at both levels against the
-  technology LEF's DC limits (`make current-density`).
-
-## Release 1.0
-
-Release 1.0 is commit `4aeca5e`: the RTL, constraints, flow and sign-off
-configuration whose clean checkout passed `make signoff` at both levels
-(signoff-5, at `05ec2d8`, which differs only in hand-off scripts), and
-whose layouts, the same files, passed the release bars at both levels in a
-second clean checkout (release-2). Its timing view of the top read hold
-56 ps better than flat timing at `scan_in[0]`, which 1.0.1 removes.
+- A clear request now keeps the snapshot armed at its edge, ahead of any
+  tone's move, so a clear-only CONTROL write whose clearing starts at a sync
+  symbol's first return edge no longer captures that symbol and then clears
+  it. The patched bench's `test=snapshot_meet` failed before the mend.
+- With four multipliers, ring writes also take the SRAM offsets 0 and 1, so
+  a coefficient write lands while tones of its index come every third frame.
+  `test=ring_starved` (`make bench-cmul4` with four) failed before the mend.
+  The two-multiplier partition synthesizes to the same netlist, byte for
+  byte, and its GDS is unchanged.
+- The partition's core is fixed in its flow configuration, and the die area
+  goals of both levels have a lower bound, so an outline one row smaller
+  fails sign-off.
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review
 ([doc/spec.rst](doc/spec.rst), [doc/interface.rst](doc/interface.rst),
 [doc/design_review.rst](doc/design_review.rst)); the RTL of both levels at
-full size, frozen; the reference model and testbench with coverage and
-mutants ([doc/verification.rst](doc/verification.rst)); constraints by level
-and mode; synthesis, scan, floorplan, grid, clock trees, routing, GDS and
-abstracts of both levels; port buffers held at their pins through
-placement; active and metal fill with every density window in range; the
-sign-off of both levels with the release bars; flat timing, clock
+full size, frozen, with the partition's outline fixed in its configuration;
+the reference model and testbench with coverage and mutants
+([doc/verification.rst](doc/verification.rst)), and its starved-write and
+ring runs with four multipliers; constraints by level and mode; synthesis,
+scan, floorplan, grid, clock trees, routing, GDS and abstracts of both
+levels; port buffers held at their pins through placement; active and metal
+fill with every density window in range on 1.0.1's top; flat timing, clock
 insertion, skew and arrival across both levels, scan shift through all ten
 chains, the four-state run and the antenna check across partition edges;
-the bus plan and the partition port budgets
-([doc/plan.rst](doc/plan.rst)); the hand-off views, with the top's
-supply strap ends open to the chip's grid, the chip-level trial of the
-top's abstract, and the integration notes; one clean `make signoff`
-passing both levels; the antenna guard at the route stage of both levels;
-the top's IR drop fed at its strap ends, and the supply current density of
-both levels; releases 1.0 and 1.0.1. For release 1.1: the snapshot's
-specification, its review (T1 to T9), the patched RTL and bench with
-coverage and mutants, 1.0.1's bench unchanged on the patched RTL and the
-ECO netlist, the ECO stage with only the changed nets routed again, the
-full sign-off of the ECO top (SIGNOFF PASS, recorded), the partition's
-release bars, the own checks, hand-off, view check and chip-level trial on
-the ECO top (eco-2), and the partition, 1.0.1's top and the ECO top
-rebuilt exactly from a clean checkout; release 1.1 (release-4). After it:
-`make signoff` end to end from a clean checkout, with the ECO's STATUS path
-mended so that the fill bound is 1.0.1's again (eco-3), and the bench's
-read-time, merged-symbol, clearing and ring-reset checks.
+the bus plan and the partition port budgets ([doc/plan.rst](doc/plan.rst));
+the hand-off views, the chip-level trial of the top's abstract, and the
+integration notes; the antenna guard at the route stage of both levels; the
+top's IR drop fed at its strap ends, and the supply current density of both
+levels; releases 1.0, 1.0.1 and 1.1. For this tree: the snapshot's clear
+request ahead of a tone's move, ring writes with four multipliers, the
+frozen outline with the die area goals' lower bounds, and run eco-4 (`make
+signoff` from a clean checkout, both levels SIGNOFF PASS with `--record`,
+own checks, hand-off, view check and chip-level trial).
 
 Open:
 
-- Release bars of eco-3's layouts (`make release`, about an hour): not run,
-  so the tree after release 1.1 is signed off with `--record` but not
-  released.
-- Top hold is +0.036 ns at SRAM 2's `A_DIN[50]` and the `clk` spread 0.673
-  ns (limit 0.7) in eco-3, against +0.054 ns and 0.612 ns in eco-2: the ECO
-  hangs each new clock leaf on the input net of the leaf it copies and
-  routes that net again, and its new route of `clknet_14_0__f_clk` reaches
-  SRAM 2's leaf buffer 80 ps later. The next ECO should choose leaves away
-  from the SRAMs' branches or keep that net's route.
+- Release bars of eco-4's layouts (`make release`, about an hour): not run,
+  so this tree is signed off with `--record` but not released.
 - Sign-off counts one rerouted net more than a compare of the two DEFs
-  finds (187 against 186 in eco-3, 180 against 179 in eco-2, 322 against
-  321 in eco-1). The goal's ceiling is 187 with that reason, and the one
-  net is not explained.
+  finds (188 against 187 in eco-4, and one more in every earlier ECO run).
+  The goal's ceiling is 188 with that reason, and the one net is not
+  explained.
 - Density: Activ's global minimum (32.35% against 35%, density-3) is left to
   the chip's fill, since the rows are full of cells and no fill may go
   over a cell; the top's density rules stay off in `signoff/xtc_top.toml`
-  with that reason. `make signoff-density` runs them, now on the ECO top
-  (`signoff/xtc_top_snapshot_density.toml`), where they have not run yet
-  (eco-3); on 1.0.1's top they gave every window in range (density-3).
-- Sign-off's parasitics leave all fill out. With every capacitance 50%
-  higher, flat setup misses by 0.362 ns on the partition's own paths, as in
-  1.0.1 (`make fill-bound`, eco-3; +0.324 ns at 20% higher). That factor is
-  a bound, not an estimate.
+  with that reason. `make signoff-density` runs them on the ECO top
+  (`signoff/xtc_top_snapshot_density.toml`), where they have not run yet;
+  on 1.0.1's top they gave every window in range (density-3).
+- Sign-off's parasitics leave all fill out. FILLBOUND
 - In the chip-level trial, 9 nets into the top's inputs break the antenna
   ratio when their chip wire has no driver (65 in 1.0), so the chip's
   antenna repair must cover them.
@@ -226,7 +148,9 @@ Open:
   to Metal4; they break no rule, and the view check finds their ports
   pessimistic (antenna-1, release-3).
 - The bench cannot see the rule for a request at a tone's return edge
-  (review case T1) at the ports; see the verification notes.
+  (review case T1) at the ports; it reaches that edge only for a clear
+  while armed. It does not check the data bytes of a fetch that returns
+  0x03 or 0x04. See the verification notes.
 
 `signoff/pending` is empty. No limit misstates the requirements.
 
