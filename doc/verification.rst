@@ -201,7 +201,7 @@ this testbench on ``dut.u_part0``):
 Level        All (bar 85%)          Control (bar 70%)      Survivors
 ============ ====================== ====================== ==========
 ``xtc_top``  29 of 30 (96.7%)       20 of 20 (100%)        1
-``xtc_part`` 27 of 30 (90.0%)       18 of 20 (90%)         5
+``xtc_part`` 28 of 30 (93.3%)       18 of 20 (90%)         4
 ============ ====================== ====================== ==========
 
 No survivor changes an output that a legal stimulus can show:
@@ -209,8 +209,9 @@ No survivor changes an output that a legal stimulus can show:
 * ``xtc_slicer``, bit 0 of the sample stuck at 0 in the clamp test
   ``x > 8191``. The bound is odd and the next value even, so the test gives
   the same answer for every sample. The same holds for bit 15 of
-  ``sum + 1024`` in the lane's test ``x < -32768``, a survivor of the
-  partition's draw.
+  ``sum + 1024`` in the lane's test ``x < -32768``, which the proof settles
+  in the partition's draw. In one landing run beside a layout sign-off the
+  proof did not finish, and the mutant counted as a survivor (27 of 30).
 * ``xtc_part``, ring writes also allowed at the SRAM offsets 0 and 1. Such a
   write is decided before the next tone is accepted, so the tone reads the
   ring's value, which the ports cannot tell from a write that finished before
