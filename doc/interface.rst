@@ -54,15 +54,25 @@ Data layouts
 
 ``fft_data``, from bit 0 up:
 
-============ ============ ==============================================
-Bits         Field        Meaning
-============ ============ ==============================================
-32L+31:32L   sample L     line L's equalized sample, ``{I[15:0], Q[15:0]}``
-256+4L+3:    ``b`` L      line L's constellation size in bits, 0 to 15
-256+4L
-297:288      tone         tone index, 0 to 1023
-298          sync         the tone belongs to a sync symbol
-============ ============ ==============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 32L+31:32L
+     - sample L
+     - line L's equalized sample, ``{I[15:0], Q[15:0]}``
+   * - 256+4L+3: 256+4L
+     - ``b`` L
+     - line L's constellation size in bits, 0 to 15
+   * - 297:288
+     - tone
+     - tone index, 0 to 1023
+   * - 298
+     - sync
+     - the tone belongs to a sync symbol
 
 ``dmp_data`` bits 32L+31 to 32L hold line L's cancelled sample, ``{I, Q}``
 like the input. I and Q are two's complement with 13 fractional bits
@@ -226,122 +236,79 @@ reset alone they keep their values.
 Where requests meet
 -------------------
 
-================================= =============================================
-Case                              Outcome
-================================= =============================================
-Tone whose index equals that of   ``fft_ready`` stays low at frame starts until
-a tone accepted in either of the  no such tone is left; the tone is accepted
-two previous frames               later and its latency counts from acceptance
-Tone offered after the index      Not accepted at that frame start; it waits
-check of a frame start            for the next one
-Ring write to a coefficient of a  Applied after that tone's write-back and
-line-tone in flight               before the next read of its index, so the
-                                  ring's value stands; a tone accepted after
-                                  the write reads the ring's value
-CONTROL write with bit 0 set      Clearing starts again from the first word
-during clearing
-Ring read of a coefficient of a   Returns the word before or after the update
-line-tone in flight               (order free)
-STEP or PILOT write during        Tones accepted before the write packet's
-traffic                           status byte leaves the node keep the old
-                                  value; tones accepted after the fetch returns
-                                  ok use the new value; between the two, the
-                                  change happens at one frame start, so once a
-                                  tone has the new value every later one has it
-Ring read of ERRORS while a sync  Returns the word before or after the write
-tone of that index is written     (order free)
-Ring access during clearing       Carried out in order with the clearing; a
-                                  word not yet cleared may be read as it was
-Tones during clearing             Each word ends either cleared or updated
-                                  (order free); software clears while idle
-Demapper stall                    Tones in flight are stored; ``fft_ready``
-                                  stays low while a further tone could not be
-                                  stored; nothing is dropped
-Core reset alone                  Tones in flight are dropped, and each
-                                  coefficient and error word that a dropped
-                                  tone would write ends either as before or
-                                  as the tone wrote it; steps and pilot
-                                  points become 0; a pending ring access ends
-                                  with status 0x03; packets that reach a node
-                                  while its core is in reset get 0x03
-Core reset while the error        Clearing stops and does not start again, so
-memories clear                    STATUS bit 0 reads 0 after the reset; the
-                                  words are cleared in rising tone order, so
-                                  those below the tone it had reached read 0
-                                  and the others keep their words
-Core reset while a partition      Clearing stops and does not start again, so
-clears its coefficients           STATUS bit 0 reads 0 after the reset; the
-                                  words are cleared in rising COEF address
-                                  order (line ``2p``'s tones 0 to 1023, then
-                                  line ``2p+1``'s), so those below the word it
-                                  had reached read 0 in all seven slots and
-                                  the others keep their values
-Ring reset alone                  Ring output goes to 0 with the frame bit low;
-                                  a pending access is dropped from the ring's
-                                  view (its fetch state is cleared) but an
-                                  access already started in the core finishes;
-                                  the datapath runs on unchanged; a packet
-                                  whose byte 0 enters at the first or second
-                                  ``ring_clk`` edge after ``ring_rst_n`` rises
-                                  is lost and starts nothing, and one from the
-                                  third edge on is answered
-Write or read right after a ring  0x01; the new access waits in the core
-reset                             until the one started before the reset has
-                                  finished, so its fetch returns 0x02 until
-                                  both have finished
-Access that ends as the core      Its fetch returns 0x01 or 0x03 (order free)
-reset starts
-Arm while a sync symbol is being  No further tone of that symbol is written
-written (snapshot off)            from the arm on; that symbol is not the one
-                                  captured (its first tone was seen before
-                                  the arm), the next sync symbol is
-Arm while armed                   Stays armed; nothing changes
-Arm while capturing               Back to armed: the rest of the symbol being
-                                  captured is not written, and the next sync
-                                  symbol to start is captured whole
-Arm while held                    Armed again; the held words stay until the
-                                  next sync symbol's tones overwrite them
-Release while capturing           Off: the rest of that symbol's tones are
-                                  written, as every sync tone is in off
-Release while armed or held       Off; sync tones are written from the next
-                                  one seen
-CONTROL write of 0x3 (clear and   Clearing starts and the state becomes armed;
-arm), in any state                a sync symbol whose first tone is seen
-                                  before the clearing ends is not captured, so
-                                  after held every word holds the captured
-                                  error or 0
-CONTROL write of 0x5 (clear and   Clearing starts and the state becomes off
-release), in any state
-Arm during clearing               Armed; clearing runs on to its end, and the
-                                  first sync symbol to start after it is
-                                  captured
-Release during clearing           Off; clearing runs on, and the tones meet it
-                                  as in *Tones during clearing*
-Clear while armed                 The memories are cleared and the state stays
-                                  armed; the first sync symbol to start after
-                                  the clearing ends is captured
-Clear while capturing             Back to armed: the memories are cleared, and
-                                  the first sync symbol to start after the
-                                  clearing ends is captured whole
-Clear while held                  The held words are cleared to 0 and the state
-                                  stays held until the host arms or releases
-Ring read of ERRORS while         Returns the word before or after a write of
-capturing                         that index (order free), as in off
-Ring read of ERRORS while held    Returns the captured symbol's word, or the
-                                  older word at an index the symbol did not
-                                  carry; nothing changes it but a clearing
-Snapshot request or clearing at   The tone is judged, and written or not, in
-the return edge of a tone         the state before the edge; the state after
-                                  the edge is the one the request sets
-STATUS read while the state       Returns the state before or after the change
-changes                           (order free)
-Core reset alone, in any          Off, writing every sync symbol; the last
-snapshot state                    accepted tone is forgotten, so the first
-                                  tone after the reset starts a symbol, which
-                                  is never captured; the memories keep their
-                                  words; a pending access ends with status
-                                  0x03
-Ring reset alone, in any          The state is kept, as STEP and PILOT keep
-snapshot state                    their values; an arm or release already
-                                  started in the core takes effect
-================================= =============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - Case
+     - Outcome
+   * - Tone whose index equals that of a tone accepted in either of the two previous frames
+     - ``fft_ready`` stays low at frame starts until no such tone is left; the tone is accepted later and its latency counts from acceptance
+   * - Tone offered after the index check of a frame start
+     - Not accepted at that frame start; it waits for the next one
+   * - Ring write to a coefficient of a line-tone in flight
+     - Applied after that tone's write-back and before the next read of its index, so the ring's value stands; a tone accepted after the write reads the ring's value
+   * - CONTROL write with bit 0 set during clearing
+     - Clearing starts again from the first word
+   * - Ring read of a coefficient of a line-tone in flight
+     - Returns the word before or after the update (order free)
+   * - STEP or PILOT write during traffic
+     - Tones accepted before the write packet's status byte leaves the node keep the old value; tones accepted after the fetch returns ok use the new value; between the two, the change happens at one frame start, so once a tone has the new value every later one has it
+   * - Ring read of ERRORS while a sync tone of that index is written
+     - Returns the word before or after the write (order free)
+   * - Ring access during clearing
+     - Carried out in order with the clearing; a word not yet cleared may be read as it was
+   * - Tones during clearing
+     - Each word ends either cleared or updated (order free); software clears while idle
+   * - Demapper stall
+     - Tones in flight are stored; ``fft_ready`` stays low while a further tone could not be stored; nothing is dropped
+   * - Core reset alone
+     - Tones in flight are dropped, and each coefficient and error word that a dropped tone would write ends either as before or as the tone wrote it; steps and pilot points become 0; a pending ring access ends with status 0x03; packets that reach a node while its core is in reset get 0x03
+   * - Core reset while the error memories clear
+     - Clearing stops and does not start again, so STATUS bit 0 reads 0 after the reset; the words are cleared in rising tone order, so those below the tone it had reached read 0 and the others keep their words
+   * - Core reset while a partition clears its coefficients
+     - Clearing stops and does not start again, so STATUS bit 0 reads 0 after the reset; the words are cleared in rising COEF address order (line ``2p``'s tones 0 to 1023, then line ``2p+1``'s), so those below the word it had reached read 0 in all seven slots and the others keep their values
+   * - Ring reset alone
+     - Ring output goes to 0 with the frame bit low; a pending access is dropped from the ring's view (its fetch state is cleared) but an access already started in the core finishes; the datapath runs on unchanged; a packet whose byte 0 enters at the first or second ``ring_clk`` edge after ``ring_rst_n`` rises is lost and starts nothing, and one from the third edge on is answered
+   * - Write or read right after a ring reset
+     - 0x01; the new access waits in the core until the one started before the reset has finished, so its fetch returns 0x02 until both have finished
+   * - Access that ends as the core reset starts
+     - Its fetch returns 0x01 or 0x03 (order free)
+   * - Arm while a sync symbol is being written (snapshot off)
+     - No further tone of that symbol is written from the arm on; that symbol is not the one captured (its first tone was seen before the arm), the next sync symbol is
+   * - Arm while armed
+     - Stays armed; nothing changes
+   * - Arm while capturing
+     - Back to armed: the rest of the symbol being captured is not written, and the next sync symbol to start is captured whole
+   * - Arm while held
+     - Armed again; the held words stay until the next sync symbol's tones overwrite them
+   * - Release while capturing
+     - Off: the rest of that symbol's tones are written, as every sync tone is in off
+   * - Release while armed or held
+     - Off; sync tones are written from the next one seen
+   * - CONTROL write of 0x3 (clear and arm), in any state
+     - Clearing starts and the state becomes armed; a sync symbol whose first tone is seen before the clearing ends is not captured, so after held every word holds the captured error or 0
+   * - CONTROL write of 0x5 (clear and release), in any state
+     - Clearing starts and the state becomes off
+   * - Arm during clearing
+     - Armed; clearing runs on to its end, and the first sync symbol to start after it is captured
+   * - Release during clearing
+     - Off; clearing runs on, and the tones meet it as in *Tones during clearing*
+   * - Clear while armed
+     - The memories are cleared and the state stays armed; the first sync symbol to start after the clearing ends is captured
+   * - Clear while capturing
+     - Back to armed: the memories are cleared, and the first sync symbol to start after the clearing ends is captured whole
+   * - Clear while held
+     - The held words are cleared to 0 and the state stays held until the host arms or releases
+   * - Ring read of ERRORS while capturing
+     - Returns the word before or after a write of that index (order free), as in off
+   * - Ring read of ERRORS while held
+     - Returns the captured symbol's word, or the older word at an index the symbol did not carry; nothing changes it but a clearing
+   * - Snapshot request or clearing at the return edge of a tone
+     - The tone is judged, and written or not, in the state before the edge; the state after the edge is the one the request sets
+   * - STATUS read while the state changes
+     - Returns the state before or after the change (order free)
+   * - Core reset alone, in any snapshot state
+     - Off, writing every sync symbol; the last accepted tone is forgotten, so the first tone after the reset starts a symbol, which is never captured; the memories keep their words; a pending access ends with status 0x03
+   * - Ring reset alone, in any snapshot state
+     - The state is kept, as STEP and PILOT keep their values; an arm or release already started in the core takes effect

@@ -143,24 +143,46 @@ falls on a fixed offset of the frame.
 
 With ``NUM_CMUL = 2``, edges counted from the accepting edge 0:
 
-======== =============================== =====================================
-Edge     Where                           What
-======== =============================== =====================================
-0        top input register              tone accepted
-1        partition input register        broadcast crosses the band
-2, 3     SRAMs                           lane A address sampled, then lane B
-3, 4     SRAM output registers           coefficient words registered
-4, 5     lane operand registers          words moved to the lanes
-5-11,    lanes                           seven multiply-accumulates each
-6-12
-12, 13   cancelled-sample register       lane A, then lane B, rounded and
-                                         saturated
-13, 14   return register                 decisions and errors of lane A, then
-                                         lane B; partition pins
-15       collector                       band, east end
-16       output register                 ``dmp_valid`` high
-17       demapper                        samples taken
-======== =============================== =====================================
+.. list-table::
+   :header-rows: 1
+   :widths: 11 40 49
+
+   * - Edge
+     - Where
+     - What
+   * - 0
+     - top input register
+     - tone accepted
+   * - 1
+     - partition input register
+     - broadcast crosses the band
+   * - 2, 3
+     - SRAMs
+     - lane A address sampled, then lane B
+   * - 3, 4
+     - SRAM output registers
+     - coefficient words registered
+   * - 4, 5
+     - lane operand registers
+     - words moved to the lanes
+   * - 5-11, 6-12
+     - lanes
+     - seven multiply-accumulates each
+   * - 12, 13
+     - cancelled-sample register
+     - lane A, then lane B, rounded and saturated
+   * - 13, 14
+     - return register
+     - decisions and errors of lane A, then lane B; partition pins
+   * - 15
+     - collector
+     - band, east end
+   * - 16
+     - output register
+     - ``dmp_valid`` high
+   * - 17
+     - demapper
+     - samples taken
 
 The latency, from the accepting edge to the edge at which the demapper takes
 the samples, is 17 cycles (14 with ``NUM_CMUL = 4``), against the limit of
@@ -502,28 +524,24 @@ end therefore ignores requests for 15 ``clk`` cycles after the core reset
 ends. Otherwise it could take a toggle that the ring end had not yet
 cleared as a new request, and replay the last access.
 
-================================ ==========================================
-Case                             Outcome
-================================ ==========================================
-Ring reset alone, node idle      No access is replayed. The next fetch
-                                 returns 0x01 with data 0.
-Ring reset alone, request not    The core never takes it, because the reset
-yet taken by the core            copy arrives no later than the toggle.
-Ring reset alone, access         The access finishes and is not reported. A
-running in the core              write or read sent after the reset gets
-                                 0x01. The new access waits in the core
-                                 until the one started before the reset has
-                                 finished, so its fetch returns 0x02 until
-                                 both have finished.
-Core reset alone, node idle      No replay and no acknowledge. Packets get
-                                 0x03 while the node sees the reset. A fetch
-                                 returns the outcome and data of the last
-                                 access, as before the reset.
-Core reset alone, access         The fetch returns 0x03. A write that had
-pending                          reached its register or memory before the
-                                 reset may have taken effect.
-Both resets                      Both ends start as after power-up.
-================================ ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 43 57
+
+   * - Case
+     - Outcome
+   * - Ring reset alone, node idle
+     - No access is replayed. The next fetch returns 0x01 with data 0.
+   * - Ring reset alone, request not yet taken by the core
+     - The core never takes it, because the reset copy arrives no later than the toggle.
+   * - Ring reset alone, access running in the core
+     - The access finishes and is not reported. A write or read sent after the reset gets 0x01. The new access waits in the core until the one started before the reset has finished, so its fetch returns 0x02 until both have finished.
+   * - Core reset alone, node idle
+     - No replay and no acknowledge. Packets get 0x03 while the node sees the reset. A fetch returns the outcome and data of the last access, as before the reset.
+   * - Core reset alone, access pending
+     - The fetch returns 0x03. A write that had reached its register or memory before the reset may have taken effect.
+   * - Both resets
+     - Both ends start as after power-up.
 
 A node sees the core reset two to three ``ring_clk`` cycles after it starts
 and after it ends, so a packet whose deciding byte falls near either edge

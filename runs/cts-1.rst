@@ -23,12 +23,12 @@ the slow corner). Both trees use clusters of 8 for the kit's fanout limit.
 Figures across both levels at the slow corner with derates, measured on the
 routed layouts (``make clock-insertion``):
 
-========== ===================== =================== ==================
-Clock      Latest late arrival   Spread              Limits
-========== ===================== =================== ==================
-``clk``    2.817 ns              0.507 ns            5.1 ns, 0.7 ns
-``ring_clk`` 2.277 ns            0.292 ns            5.1 ns, 0.7 ns
-========== ===================== =================== ==================
+============ ===================== =================== ==================
+Clock        Latest late arrival   Spread              Limits
+============ ===================== =================== ==================
+``clk``      2.817 ns              0.507 ns            5.1 ns, 0.7 ns
+``ring_clk`` 2.277 ns              0.292 ns            5.1 ns, 0.7 ns
+============ ===================== =================== ==================
 
 The figures include the port's driving cell into the clock pin (about
 0.15 ns), so they err on the safe side.
