@@ -64,7 +64,7 @@ Data layouts
    * - 32L+31:32L
      - sample L
      - line L's equalized sample, ``{I[15:0], Q[15:0]}``
-   * - 256+4L+3: 256+4L
+   * - 256+4L+3:256+4L
      - ``b`` L
      - line L's constellation size in bits, 0 to 15
    * - 297:288
