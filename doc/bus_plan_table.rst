@@ -15,10 +15,10 @@
    * - broadcast
      - 1204
      - Metal2 6%, Metal3 22%, Metal4 24%, Metal5 45%, TopMetal1 3%
-     - 1286542
+     - 1286584
      - 1121
      - 0
-     - 3.693
+     - 3.704
      - 0.262
    * - normalization
      - 60
@@ -26,16 +26,16 @@
      - 60562
      - 53
      - 0
-     - 5.279
-     - 0.378
+     - 5.280
+     - 0.365
    * - return
      - 516
      - Metal2 4%, Metal3 19%, Metal4 22%, Metal5 53%, TopMetal1 3%
      - 398530
      - 244
      - 0
-     - 6.897
-     - 0.049
+     - 6.904
+     - 0.091
    * - ring
      - 72
      - Metal2 2%, Metal3 27%, Metal4 17%, Metal5 52%, TopMetal1 2%

@@ -252,9 +252,9 @@ opens every clock gate. For scan shift and capture the tester holds
 
 There are ten scan chains, one per clock in the top and in each partition.
 Each chain shifts on the rising edge of its clock. The lengths below were
-traced in the final netlists of release 1.1 and shifted through in the
-simulator by ``make scan-shift`` (eco-1, eco-2 and eco-3). Release 1.0.1 had 2,028 flops in
-chain 0 and the same lengths elsewhere.
+traced in the final netlists of the ECO top and shifted through in the
+simulator by ``make scan-shift`` (every ECO run, last eco-4). Release 1.0.1
+had 2,028 flops in chain 0 and the same lengths elsewhere.
 
 .. list-table::
    :header-rows: 1

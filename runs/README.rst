@@ -306,3 +306,14 @@ short record beside this table.
      - 0 (both, extra rules included)
      - 389,548 (part), 247,756 (top)
      - :doc:`eco-3`
+   * - eco-4
+     - 9b9c0ad
+     - both
+     - ``make signoff`` end to end from a clean checkout: the snapshot's clear request ahead of a tone's move, ring writes with four multipliers, the frozen outline; both levels signed off with ``--record``, own checks, hand-off, view check, chip trial, fill bound
+     - +0.669 (part), +1.366 (top), +0.668 flat
+     - 0
+     - +0.075, +0.056, +0.075 flat
+     - 0 (chip trial)
+     - 0 (both, extra rules included)
+     - 389,548 (part), 247,776 (top)
+     - :doc:`eco-4`

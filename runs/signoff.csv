@@ -1,5 +1,6 @@
 name,figure,value
 xtc_part,bench_latency_cycles,17
+xtc_part,bench_ring_write_cycles,84
 xtc_part,bench_symbol_cycles,14339
 xtc_part,cell_area_um2,389548
 xtc_part,core_area_um2,766315
@@ -31,16 +32,16 @@ xtc_top,timed_endpoints,12532
 xtc_top,wire_length_um,3.50654e+06
 xtc_top_snapshot,bench_latency_cycles,17
 xtc_top_snapshot,bench_symbol_cycles,14339
-xtc_top_snapshot,cell_area_um2,247756
+xtc_top_snapshot,cell_area_um2,247776
 xtc_top_snapshot,core_area_um2,1.17355e+07
 xtc_top_snapshot,die_area_um2,1.18133e+07
 xtc_top_snapshot,excepted_endpoints,432
 xtc_top_snapshot,exceptions,10
-xtc_top_snapshot,hold_slack_ns,0.035678
+xtc_top_snapshot,hold_slack_ns,0.055602
 xtc_top_snapshot,max_delays_ns,11.428
 xtc_top_snapshot,period_ns,11.428
-xtc_top_snapshot,power_mw,57.4458
-xtc_top_snapshot,setup_slack_ns,1.29524
-xtc_top_snapshot,synth_cells,7290
+xtc_top_snapshot,power_mw,57.4413
+xtc_top_snapshot,setup_slack_ns,1.36644
+xtc_top_snapshot,synth_cells,7283
 xtc_top_snapshot,timed_endpoints,12624
-xtc_top_snapshot,wire_length_um,3.52668e+06
+xtc_top_snapshot,wire_length_um,3.52687e+06

@@ -18,35 +18,36 @@ partition's core fixed in its flow configuration, and release 1.1 changes
 the top only by the patches in `eco/`. The figures come from run eco-4:
 `make signoff` in a clean checkout of commit `9b9c0ad` with an empty build
 folder (both levels SIGNOFF PASS with `--record`, and the project's own
-checks on sign-off's netlists and parasitics of that build). Runs are
-recorded in [runs/](runs/README.rst).
+checks on sign-off's netlists and parasitics of that build). The commits
+after it change documents only. Runs are recorded in
+[runs/](runs/README.rst).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Latency, accepting edge to demapper take | 23 cycles | 17 on every tone, RTL and both final netlists | bench `test=workload`, sign-off gatesim, eco-3 |
-| 1,024-tone symbol at full rate | 21,875 cycles | 14,339 (RTL and final netlist) | bench `test=workload`, eco-3 |
-| Setup, slow corner, 5% OCV, 0.35 ns uncertainty | 0 ns | partition +0.669 ns, top +1.295 ns, flat across both levels +0.668 ns | eco-3, `make flat-timing` |
-| Hold, fast corner, 50 ps uncertainty | 0 ns | partition +0.075 ns, top +0.036 ns, flat +0.049 ns (both at SRAM 2's `A_DIN[50]`, see eco-3) | eco-3, `make flat-timing` |
-| Clock insertion, every flop and SRAM of both levels | 5.1 ns | 3.420 ns (`clk`), 2.379 ns (`ring_clk`) | eco-3, `make clock-insertion` |
-| Clock spread across both levels | 0.7 ns | 0.673 ns (`clk`), 0.271 ns (`ring_clk`) | eco-3, `make clock-insertion` |
-| Die area, top | 11,813,300 um2 | 11,813,299 um2 (4,860.72 x 2,430.36 um) | eco-3, goals |
-| Die area, partition | 2,337,336 um2 | 2,337,296 um2 (2,415.36 x 967.68 um) | signoff-6, goals |
-| Partition utilization (cells over core less SRAMs and keep-outs) | 52% | 50.3% routed | signoff-6, `make layout-check` |
-| Channels between partitions | 30 um | 30.00 um | eco-3, `make layout-check` |
-| Band height | at least 460 um | 495.0 um | eco-3, `make layout-check` |
-| Static IR drop, partition share (fed over its TopMetal1 pins) | 1.5% | 0.048% (VSS, 0.58 mV) | signoff-6, eco-3 |
-| Static IR drop, top share (fed at both ends of its 64 TopMetal2 straps) | 1.5% | 0.18% (VDD 2.11 mV, VSS 2.01 mV) | eco-3 |
-| Supply current density, worst share of the technology's DC limit | 100% | partition 10.3%, top 9.1% (VSS Metal1) | eco-3, `make current-density` |
-| Partition DRC, LVS, antennas, router | 0 | 0, clean, 0, 0 | signoff-6 and eco-3 (DRC with extra rules) |
-| Top DRC, LVS, antennas, router | 0 | 0, clean, 0, 0 | eco-3 (DRC with extra rules) |
-| ECO: cells of 1.0.1 moved, removed, resized | 0 | 0, 0, 0 (122 added) | eco-3, frozen |
-| ECO: nets routed again | the 186 changed (ceiling 187, see eco-3) | 186 by a compare of the DEFs, 187 by sign-off | eco-3, goals |
-| Every signal port on its own buffer | every port | 601 of 601 (top; sign-off: 0 ports meet logic without a buffer), each port's net held to its buffer, west and east buffers within 42 um of their pins | eco-3 electrical, portbuf-1, antenna-1 |
-| Timing view against flat timing, by port group | not optimistic | 0 figures optimistic at either corner | eco-3, `make view-check` |
-| Antennas across partition edges, top GDS (diode counted where joined) | 0 | 0 markers | eco-3, `make antenna` |
+| Latency, accepting edge to demapper take | 23 cycles | 17 on every tone, RTL and both final netlists | bench `test=workload`, sign-off gatesim, eco-4 |
+| 1,024-tone symbol at full rate | 21,875 cycles | 14,339 (RTL and final netlist) | bench `test=workload`, eco-4 |
+| Setup, slow corner, 5% OCV, 0.35 ns uncertainty | 0 ns | partition +0.669 ns, top +1.366 ns, flat across both levels +0.668 ns | eco-4, `make flat-timing` |
+| Hold, fast corner, 50 ps uncertainty | 0 ns | partition +0.075 ns, top +0.056 ns (at `fft_data[163]`), flat +0.075 ns | eco-4, `make flat-timing` |
+| Clock insertion, every flop and SRAM of both levels | 5.1 ns | 3.355 ns (`clk`), 2.376 ns (`ring_clk`) | eco-4, `make clock-insertion` |
+| Clock spread across both levels | 0.7 ns | 0.608 ns (`clk`), 0.267 ns (`ring_clk`) | eco-4, `make clock-insertion` |
+| Die area, top | 11,813,299 to 11,813,300 um2 | 11,813,299 um2 (4,860.72 x 2,430.36 um) | eco-4, goals |
+| Die area, partition | 2,337,295 to 2,337,336 um2 | 2,337,296 um2 (2,415.36 x 967.68 um) | eco-4, goals |
+| Partition utilization (cells over core less SRAMs and keep-outs) | 52% | 50.3% routed | eco-4, `make layout-check` |
+| Channels between partitions | 30 um | 30.00 um | eco-4, `make layout-check` |
+| Band height | at least 460 um | 495.0 um | eco-4, `make layout-check` |
+| Static IR drop, partition share (fed over its TopMetal1 pins) | 1.5% | 0.048% (VSS, 0.58 mV) | eco-4 |
+| Static IR drop, top share (fed at both ends of its 64 TopMetal2 straps) | 1.5% | 0.18% (VDD 2.11 mV, VSS 2.01 mV) | eco-4 |
+| Supply current density, worst share of the technology's DC limit | 100% | partition 10.3%, top 9.1% (VSS Metal1) | eco-4, `make current-density` |
+| Partition DRC, LVS, antennas, router | 0 | 0, clean, 0, 0 | eco-4 (DRC with extra rules) |
+| Top DRC, LVS, antennas, router | 0 | 0, clean, 0, 0 | eco-4 (DRC with extra rules) |
+| ECO: cells of 1.0.1 moved, removed, resized | 0 | 0, 0, 0 (124 added) | eco-4, frozen |
+| ECO: nets routed again | the 187 changed (ceiling 188, see eco-4) | 187 by a compare of the DEFs, 188 by sign-off | eco-4, goals |
+| Every signal port on its own buffer | every port | 601 of 601 (top; sign-off: 0 ports meet logic without a buffer), each port's net held to its buffer, west and east buffers within 42 um of their pins | eco-4 electrical, portbuf-1, antenna-1 |
+| Timing view against flat timing, by port group | not optimistic | VIEWCHECK | eco-4, `make view-check` |
+| Antennas across partition edges, top GDS (diode counted where joined) | 0 | 0 markers | eco-4, `make antenna` |
 | Density, 800 um windows, 25% of each metal | 0 windows under | 0 (1.0.1's top GDS with the four partitions) | density-3 |
 | Density, global minima | Activ 35%, metals 35% or 25% | Activ 32.35% (chip to close), every metal met (1.0.1) | density-3 |
-| Partition size | 18,000 cells (estimate) | 21,365 after synthesis, 25,670 placed | signoff-6 |
+| Partition size | 18,000 cells (estimate) | 21,365 after synthesis, 25,670 placed | signoff-6, eco-4 (same netlist) |
 
 ## How the top is built
 
@@ -84,7 +85,7 @@ CHECK_TOP_RTL='$(TOP_RTL)'`.
 | 1.0 | `4aeca5e` | signoff-5 | release-2 |
 | 1.0.1 | `f6fa05c` | signoff-6 (partition GDS `2d3007fe...`, top `4c99d9b1...`) | release-3 |
 | 1.1 | `46d5aec` | eco-2 (ECO top `f6a4a783...`) | release-4 |
-| this tree | `9b9c0ad` and later | eco-4 (ECO top `ECOSHA...`, partition and 1.0.1 top unchanged) | not run |
+| this tree | `9b9c0ad` and later | eco-4 (ECO top `53eb53d4...`, partition and 1.0.1 top unchanged) | not run |
 
 Since release 1.1 the tree mends three faults:
 
@@ -139,7 +140,10 @@ Open:
   with that reason. `make signoff-density` runs them on the ECO top
   (`signoff/xtc_top_snapshot_density.toml`), where they have not run yet;
   on 1.0.1's top they gave every window in range (density-3).
-- Sign-off's parasitics leave all fill out. FILLBOUND
+- Sign-off's parasitics leave all fill out. With every capacitance 50%
+  higher, flat setup misses by 0.362 ns on the partition's own paths, as in
+  1.0.1 (`make fill-bound`, eco-4; +0.324 ns at 20% higher). That factor is
+  a bound, not an estimate.
 - In the chip-level trial, 9 nets into the top's inputs break the antenna
   ratio when their chip wire has no driver (65 in 1.0), so the chip's
   antenna repair must cover them.
@@ -162,9 +166,9 @@ OpenROAD-flow-scripts, the IHP SG13G2 kit under `$PDK_ROOT`, and the
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the landing checks, which `.ci/run` calls: the bench with coverage and mutants on 1.0.1's RTL, its starved coefficient write with four multipliers, the bench on release 1.1's patched RTL with coverage and mutants, the partition through placement, its equivalence, early constraint checks of both levels, floorplan check, antenna check case, DEF splice case |
+| `make ci` | the landing checks, which `.ci/run` calls: the bench with coverage and mutants on 1.0.1's RTL, its starved-write and ring runs with four multipliers, the bench on release 1.1's patched RTL with coverage and mutants, the partition through placement, its equivalence, early constraint checks of both levels, floorplan check, antenna check case, DEF splice case |
 | `make bench` | the testbench runs on 1.0.1's RTL |
-| `make bench-cmul4` | the testbench's coefficient write starved by tones of its index, on a copy of the RTL with `NUM_CMUL = 4` |
+| `make bench-cmul4` | the testbench's runs `test=ring_starved` and `test=ring` on a copy of the RTL with `NUM_CMUL = 4` |
 | `make eco-src` | release 1.1's sources: 1.0.1's RTL and bench with the patches of `eco/` applied, in `build/eco/src` |
 | `make eco-bench`, `make eco-verify` | the patched bench on the patched RTL, and with coverage and mutants |
 | `make eco-bench-base` | 1.0.1's bench, unchanged, on the patched RTL and on the ECO top's netlist |
@@ -172,7 +176,7 @@ OpenROAD-flow-scripts, the IHP SG13G2 kit under `$PDK_ROOT`, and the
 | `make place-part place-top` | floorplan, scan and placement of each level |
 | `make pnr-top-finish` | 1.0.1's top to GDS (the flow's `base` variant) |
 | `make pnr-top-eco` | the ECO of release 1.1 on 1.0.1's routed top, to GDS (variant `eco`) |
-| `make signoff` | both levels and the ECO top from the RTL to GDS with fill, sign-off of the partition and then of the ECO top, each with `--record`, then `make checks` on sign-off's netlists and parasitics of the partition and the ECO top (5 h 15 min on 8 cores from an empty build folder in eco-3, mostly the DRC of both levels; the top's sign-off needs about 25 GB of memory) |
+| `make signoff` | both levels and the ECO top from the RTL to GDS with fill, sign-off of the partition and then of the ECO top, each with `--record`, then `make checks` on sign-off's netlists and parasitics of the partition and the ECO top (3 h 27 min on 8 cores from an empty build folder in eco-4, mostly the DRC of both levels; 36 GB of memory at its peak) |
 | `make signoff-base-top` | sign-off of 1.0.1's top alone, outside `make signoff` |
 | `make checks` | flat timing, clock insertion and arrival at the port registers, scan shift, four-state, layout targets, bus plan, antennas across partition edges, supply current density of both levels (and a scaled copy that it must fail) |
 | `make release` | sign-off's release bars on the partition and the ECO top, after `make signoff` and a committed record |
