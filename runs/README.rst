@@ -317,3 +317,14 @@ short record beside this table.
      - 0 (both, extra rules included)
      - 389,548 (part), 247,776 (top)
      - :doc:`eco-4`
+   * - release-5
+     - 5e67186
+     - both
+     - release 1.1.1: release bars of both levels on eco-4's layouts
+     - +0.669 (part), +1.366 (top)
+     - 0
+     - +0.075, +0.056
+     - n/a
+     - 0
+     - 389,548 (part), 247,776 (top)
+     - :doc:`release-5`

@@ -19,8 +19,9 @@ the top only by the patches in `eco/`. The figures come from run eco-4:
 `make signoff` in a clean checkout of commit `9b9c0ad` with an empty build
 folder (both levels SIGNOFF PASS with `--record`, and the project's own
 checks on sign-off's netlists and parasitics of that build). The commits
-after it change documents only. Runs are recorded in
-[runs/](runs/README.rst).
+after it change documents only. Release 1.1.1 is commit `5e67186`, where
+the release bars of both levels passed on those layouts (release-5). Runs
+are recorded in [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -85,9 +86,9 @@ CHECK_TOP_RTL='$(TOP_RTL)'`.
 | 1.0 | `4aeca5e` | signoff-5 | release-2 |
 | 1.0.1 | `f6fa05c` | signoff-6 (partition GDS `2d3007fe...`, top `4c99d9b1...`) | release-3 |
 | 1.1 | `46d5aec` | eco-2 (ECO top `f6a4a783...`) | release-4 |
-| this tree | `9b9c0ad` and later | eco-4 (ECO top `53eb53d4...`, partition and 1.0.1 top unchanged) | not run |
+| 1.1.1 | `5e67186` | eco-4 (ECO top `53eb53d4...`, partition and 1.0.1 top unchanged) | release-5 |
 
-Since release 1.1 the tree mends three faults:
+Release 1.1.1 mends three faults of release 1.1:
 
 - A clear request now keeps the snapshot armed at its edge, ahead of any
   tone's move, so a clear-only CONTROL write whose clearing starts at a sync
@@ -120,16 +121,15 @@ the bus plan and the partition port budgets ([doc/plan.rst](doc/plan.rst));
 the hand-off views, the chip-level trial of the top's abstract, and the
 integration notes; the antenna guard at the route stage of both levels; the
 top's IR drop fed at its strap ends, and the supply current density of both
-levels; releases 1.0, 1.0.1 and 1.1. For this tree: the snapshot's clear
+levels; releases 1.0, 1.0.1 and 1.1. For release 1.1.1: the snapshot's clear
 request ahead of a tone's move, ring writes with four multipliers, the
 frozen outline with the die area goals' lower bounds, and run eco-4 (`make
 signoff` from a clean checkout, both levels SIGNOFF PASS with `--record`,
-own checks, hand-off, view check and chip-level trial).
+own checks, hand-off, view check and chip-level trial), and the release bars
+of both levels on its layouts (release-5).
 
 Open:
 
-- Release bars of eco-4's layouts (`make release`, about an hour): not run,
-  so this tree is signed off with `--record` but not released.
 - Sign-off counts one rerouted net more than a compare of the two DEFs
   finds (188 against 187 in eco-4, and one more in every earlier ECO run).
   The goal's ceiling is 188 with that reason, and the one net is not
