@@ -33,7 +33,10 @@ read STATUS once more and take the words only if it still shows 3, then arm
 again or write 0x4 to release. A core reset returns the block to off.
 
 The ECO adds 16 registers to scan chain 0 (2,044 flops, 2,028 in 1.0.1);
-the other chains are unchanged. The timing views and the abstract of
+the other chains are unchanged. Release 1.1.1 keeps the pins, registers and
+chains of release 1.1 and changes only the outcome of a clear-only CONTROL
+write whose clearing starts at the return edge of a sync symbol's first tone (see
+:doc:`interface`, *Where requests meet*). The timing views and the abstract of
 release 1.1 come from the ECO top's layout and its sign-off run.
 
 Placement and pins
