@@ -39,7 +39,7 @@ eco-bench: eco-src
 eco-verify: eco-src
 	signoff run signoff/xtc_top_snapshot.toml --only lock,design,bench,coverage,mutants --out build/so_eco_verify
 
-# Release 1.0.1's bench, unchanged, on release 1.1's RTL and on the ECO top's netlist
+# The testbench in tb/, in 1.0.1's nine runs, on release 1.1's RTL and on the ECO top's netlist
 .PHONY: eco-bench-base
 eco-bench-base: eco-src
 	signoff run signoff/xtc_top_snapshot.toml -D design_file=eco/design_1_0_1_bench.json --only lock,design,bench,gatesim \

@@ -414,13 +414,15 @@ request takes effect at the return edge of a tone, the tone is judged, and
 written or not, in the state before the edge, and the state after the edge
 is the one that the request sets. In armed, a seen tone that starts a sync
 symbol is written and the state becomes capturing, or held at once if its
-index is 1,023, unless the tone is the first after a core reset, clearing
-is in progress, or a clearing starts at that edge. In capturing, a seen tone that starts a symbol is not
-written and the state becomes held, any other seen tone is written, and
-after a tone of index 1,023 the state becomes held. So after an arm the
-memories take exactly one whole sync symbol, the first one whose first tone
-is seen after the arm takes effect (and after any clearing), and then
-nothing until the host arms again or releases. Words of tones that the
+index is 1,023, unless the tone is the first after a core reset or
+clearing is in progress. At the edge where a clearing starts, the tone is
+still written, but the state stays armed and the clearing then zeroes the
+word, so that symbol is not captured. In capturing, a seen tone that starts
+a symbol is not written and the state becomes held, any other seen tone is
+written, and after a tone of index 1,023 the state becomes held. So after an
+arm the memories take exactly one whole sync symbol, the first one whose
+first tone is seen after the arm takes effect (and after any clearing), and
+then nothing until the host arms again or releases. Words of tones that the
 captured symbol does not carry keep what they held, so a host that needs
 them zero writes 0x3.
 

@@ -59,19 +59,23 @@ specification, *Error snapshot*). Without it a host, which needs 6.9 ms or
 more to read all 8,192 words against 64.25 ms between sync symbols, could
 read two symbols' errors mixed with nothing to show it.
 
-The top of release 1.1 is an ECO on release 1.0.1's routed top. The RTL,
-testbench, constraints and scripts of 1.0.1 stay as they were, so make
-rebuilds 1.0.1's database exactly (the flow's `base` variant), and the
-change stands as patches in `eco/` (`eco/rtl.patch`, `eco/tb.patch`), which
-make applies to a copy under `build/eco/src`. `make pnr-top-eco` carries the
-patched RTL onto that database: the snapshot's cells and node 0's new gates
-in free sites, 16 new registers on copies of nearby clock leaves and in scan
-chain 0, only the nets whose pins change routed again, and no cell of 1.0.1
-moved, removed or resized. The partition, the pins and the outline do not
-change. Sign-off's equivalence proves the ECO netlist against the patched
-RTL synthesized again, and 1.0.1's bench runs pass unchanged on the patched
-RTL and the ECO netlist (`make eco-bench-base`). Every script and patch of
-the ECO serves the current layout; none is kept only for an earlier one.
+The top of release 1.1 is an ECO on release 1.0.1's routed top. Since 1.0.1,
+`rtl/xtc_part.sv` (ring writes at SRAM offsets 0 and 1 with a frame of 8),
+`tb/xtc_tb.sv` (run `ring_starved`, and records kept while a read runs),
+`flow/xtc_part/config.mk` and `flow/scripts/part_outline.tcl` have changed;
+make still rebuilds the two-multiplier partition's netlist and the GDS of
+1.0.1's partition and top (the flow's `base` variant) byte for byte (eco-4).
+The snapshot stands as patches in `eco/` (`eco/rtl.patch`, `eco/tb.patch`),
+which make applies to a copy under `build/eco/src`. `make pnr-top-eco`
+carries the patched RTL onto 1.0.1's routed top: the snapshot's cells and
+node 0's new gates in free sites, 16 new registers on copies of nearby clock
+leaves and in scan chain 0, only the nets whose pins change routed again,
+and no cell of 1.0.1 moved, removed or resized. The partition, the pins and
+the outline do not change. Sign-off's equivalence proves the ECO netlist
+against the patched RTL synthesized again, and the bench in `tb/` passes
+1.0.1's nine runs on the patched RTL and the ECO netlist (`make
+eco-bench-base`). Every script and patch of the ECO serves the current
+layout; none is kept only for an earlier one.
 
 To build release 1.0.1's top from this tree, `make synth-top
 pnr-top-finish` builds it, and `make signoff-base-top` signs it off alone.
@@ -88,20 +92,26 @@ CHECK_TOP_RTL='$(TOP_RTL)'`.
 | 1.1 | `46d5aec` | eco-2 (ECO top `f6a4a783...`) | release-4 |
 | 1.1.1 | `5e67186` | eco-4 (ECO top `53eb53d4...`, partition and 1.0.1 top unchanged) | release-5 |
 
-Release 1.1.1 mends three faults of release 1.1:
+What each release changes:
 
-- A clear request now keeps the snapshot armed at its edge, ahead of any
+- 1.0: the canceller of the specification, the four partitions and the top
+  to GDS, both levels signed off.
+- 1.0.1: buffers beside the top's SRAM inputs that timing repair leaves over
+  their slew limit; the west and east error SRAMs stand 40 um clear of the
+  die edge, with the buffers of the pins beside them in that strip; routing
+  of both levels stops on an antenna violation; the top's IR drop is judged
+  with its supply fed at both ends of its straps, and supply current density
+  is checked at both levels.
+- 1.1: the error snapshot (CONTROL bits 1 and 2, STATUS bits 2:1), added by
+  an ECO on 1.0.1's routed top; pins, partitions and 1.0.1's cells unchanged.
+- 1.1.1: a clear request keeps the snapshot armed at its edge, ahead of any
   tone's move, so a clear-only CONTROL write whose clearing starts at a sync
-  symbol's first return edge no longer captures that symbol and then clears
-  it. The patched bench's `test=snapshot_meet` failed before the mend.
-- With four multipliers, ring writes also take the SRAM offsets 0 and 1, so
-  a coefficient write lands while tones of its index come every third frame.
-  `test=ring_starved` (`make bench-cmul4` with four) failed before the mend.
-  The two-multiplier partition synthesizes to the same netlist, byte for
-  byte, and its GDS is unchanged.
-- The partition's core is fixed in its flow configuration, and the die area
-  goals of both levels have a lower bound, so an outline one row smaller
-  fails sign-off.
+  symbol's first return edge does not capture that symbol; with four
+  multipliers, ring writes also take the SRAM offsets 0 and 1, so a
+  coefficient write lands while tones of its index come every third frame
+  (the two-multiplier netlist is unchanged); the partition's core is fixed
+  in its flow configuration, and the die area goals of both levels have a
+  lower bound, so an outline one row smaller fails sign-off.
 
 ## What is closed and what is open
 
@@ -171,7 +181,7 @@ OpenROAD-flow-scripts, the IHP SG13G2 kit under `$PDK_ROOT`, and the
 | `make bench-cmul4` | the testbench's runs `test=ring_starved` and `test=ring` on a copy of the RTL with `NUM_CMUL = 4` |
 | `make eco-src` | release 1.1's sources: 1.0.1's RTL and bench with the patches of `eco/` applied, in `build/eco/src` |
 | `make eco-bench`, `make eco-verify` | the patched bench on the patched RTL, and with coverage and mutants |
-| `make eco-bench-base` | 1.0.1's bench, unchanged, on the patched RTL and on the ECO top's netlist |
+| `make eco-bench-base` | the testbench in `tb/` as it stands (1.0.1's, with records kept while a read runs), in 1.0.1's nine runs, on the patched RTL and on the ECO top's netlist |
 | `make synth-part synth-top` | synthesis of each level (1.0.1's top) |
 | `make place-part place-top` | floorplan, scan and placement of each level |
 | `make pnr-top-finish` | 1.0.1's top to GDS (the flow's `base` variant) |
