@@ -34,7 +34,7 @@ Besides the data, every run checks these rules all the time:
   latency, at most 23 cycles;
 * every packet returns exactly 6 ``ring_clk`` cycles after it was sent,
   with its header and address unchanged, the data bytes unchanged except for
-  a fetch, and a status from the interface's table.
+  a fetch answered ok, and a status from the interface's table.
 
 A watchdog ends a run after 4 ms of simulated time (9 ms for the workload).
 
@@ -129,9 +129,17 @@ less exactly than a check needs.
   record of every tone accepted after the read was sent until the read has
   been checked, because with four multipliers two tones of one index can
   pass while a read is under way.
-* *Fetch data with status 0x03 or 0x04.* The interface leaves the data bytes
-  as sent, but the bench does not check them there, which is a gap. With 0x01
-  after a read they hold its result, and with 0x02 they are unchanged.
+* *Fetch data.* A fetch answered 0x02, 0x03 or 0x04 must return its data
+  bytes as sent, and every fetch is checked for that. A fetch answered ok
+  carries the result of a read, or 0 after a write. The 0 is checked only
+  where the testbench knows the write to be the node's last access: after
+  its own ring writes (coefficients, steps, pilot points and CONTROL),
+  after two writes back to back, on every fetch behind the starved write,
+  and after a coefficient write answered ok that a core reset alone meets.
+  A write answered 0x02 or 0x03 starts nothing, so its fetch reports the
+  access before it, which may be a read. A ring reset between a write and
+  its fetch does no harm, because a fetch with no access since the reset
+  also returns data 0.
 * *Ring write beside other tones.* A coefficient write waits only for tones of
   its own index, so at full rate with other indices it must finish within
   four fetches.
@@ -177,10 +185,11 @@ lines (668) and 99.7% of the branches (286 of 287). The branch left is the
 
 ``make bench-cmul4`` copies the RTL to ``build/cmul4/rtl`` with
 ``NUM_CMUL = 4`` and runs ``test=ring_starved`` and ``test=ring`` on the
-copy through sign-off's bench. It is one of the landing checks. The bench's
-other runs passed once with four multipliers, outside the landing checks, at
-commit ``0b4522c``. The write times of ``test=ring_starved`` over 60 seeds,
-in cycles, come in steps of one fetch (28 cycles):
+copy through sign-off's bench. It is one of the landing checks. All ten
+runs also pass on that copy with the simulator's seeds 1 and 2, outside the
+landing checks, with 14 cycles of latency on every tone and 8,198 cycles a
+symbol. The write times of ``test=ring_starved`` over 60 seeds, in cycles,
+come in steps of one fetch (28 cycles):
 
 =================================================== ================== ==================
 RTL                                                 ``NUM_CMUL = 2``   ``NUM_CMUL = 4``
@@ -193,6 +202,15 @@ ring writes at SRAM offset 4 only with a frame of 8 as above           1,316, ru
 In the second copy a tone of the starved index is in flight at every offset
 4, so the fetch returns busy until the last of those tones has been written
 back, and the write lands after it.
+
+A copy of the RTL whose ring node rewrites the data bytes of a fetch
+answered 0x03 or 0x04 with zeros, as for ok, fails ``test=reset_core`` on
+the fetch right after a core reset that ended a coefficient write (``fetch
+answered 3 changed the data bytes``) and ``test=ring`` on the fetch after a
+read outside the map (``fetch answered 4 changed the data bytes``). A copy
+whose fetch after a write returns the last read's result fails every run at
+its first CONTROL write, where node 0's fetch returns ok with the ID
+(``fetch of node 0 after a write returned ok with data 58544300``).
 
 Mutants, with the draw of sign-off's default seed (the partition's draw runs
 this testbench on ``dut.u_part0``):
@@ -372,8 +390,8 @@ with 17 cycles of latency on every tone and 14,339 cycles a symbol, in about
 build, and ``make eco-verify`` 9 min 16 s on four cores). In
 ``test=reset_core`` the core reset met node 1's clearing with 1,454 to 1,485
 words allowed. Words 0 to 1,478 read 0 (lane B up to tone 454) and the words
-from 1,479 on kept their values. The new part adds about 0.6 s to the run. They reach 100% of the lines (697) and 99.7% of the branches (304
-of 305, the ``test_mode`` bypass as before). Mutants: 29 of 30 of all kinds (bar 85%)
+from 1,479 on kept their values. The new part adds about 0.6 s to the run. They reach 100% of the lines (698) and 99.7% of the branches (306
+of 307, the ``test_mode`` bypass as before). Mutants: 29 of 30 of all kinds (bar 85%)
 and 20 of 20 of control (bar 70%). The survivor is the slicer's bit 0 in
 ``x > 8191``, which no sample can show (see above). The top's ring return
 register drawn without its reset had survived a first draw, since its

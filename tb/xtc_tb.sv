@@ -726,10 +726,10 @@ module xtc_tb;
       end else begin
         if (!(reply[7] inside {ST_OK, ST_BUSY, ST_ERROR, ST_ADDRESS}))
           fail($sformatf("%s: fetch status %02h", name, reply[7]));
-        if (reply[7] == ST_BUSY)
+        if (reply[7] != ST_OK)
           for (int index = 3; index < 7; index++)
             if (reply[index] != sent[index])
-              fail({name, ": busy fetch changed the data bytes"});
+              fail($sformatf("%s: fetch answered %0d changed the data bytes", name, reply[7]));
       end
     endtask
 
@@ -748,13 +748,22 @@ module xtc_tb;
         fail($sformatf("ring packet to node %0d did not return", node));
     endtask
 
+    // A fetch that returns ok after a write carries data 0
+    function void check_write_fetch(int node, int status, int read_data);
+      if (status == ST_OK && read_data != 0)
+        fail($sformatf("fetch of node %0d after a write returned ok with data %08h", node, read_data));
+    endfunction
+
     // Fetches until the node's access is no longer busy
-    task ring_settle(int node, output int status, output int read_data);
+    task ring_settle(int node, output int status, output int read_data, input bit after_write = 1'b0);
       bit returned;
       for (int attempt = 0; attempt < 200; attempt++) begin
         ring_access(OP_FETCH, node, 0, 32'hA5C3_5A3C, status, read_data, returned);
-        if (status != ST_BUSY)
+        if (status != ST_BUSY) begin
+          if (after_write)
+            check_write_fetch(node, status, read_data);
           return;
+        end
       end
       fail($sformatf("node %0d busy after 200 fetches", node));
     endtask
@@ -767,7 +776,7 @@ module xtc_tb;
         fail($sformatf("write to node %0d address %04h answered %0d", node, address, status));
         return;
       end
-      ring_settle(node, status, read_data);
+      ring_settle(node, status, read_data, 1'b1);
     endtask
 
     task ring_read(int node, int address, output int read_data, output int status);
@@ -992,7 +1001,7 @@ module xtc_tb;
       ring_reply(entry_edge, reply, returned);
       if (!returned || reply[7] != ST_OK)
         fail($sformatf("parameter write to node %0d answered %0d", node, reply[7]));
-      ring_settle(node, status, read_data);
+      ring_settle(node, status, read_data, returned && reply[7] == ST_OK);
       if (status != ST_OK)
         fail($sformatf("parameter write to node %0d fetched %0d", node, status));
       if (pending[line]) begin
@@ -1274,7 +1283,9 @@ module xtc_tb;
       if (core && !ring) begin
         if (!(first_status inside {ST_OK, ST_ERROR}))
           fail($sformatf("fetch in the first cycle after a core reset: status %0d", first_status));
-        ring_settle(node, status, read_data);
+        if (write_status == ST_OK)
+          check_write_fetch(node, first_status, first_data);
+        ring_settle(node, status, read_data, write_status == ST_OK);
         if (!(status inside {ST_OK, ST_ERROR}))
           fail($sformatf("fetch after a core reset: status %0d", status));
         settled_status = status;
@@ -1665,7 +1676,7 @@ module xtc_tb;
         fail($sformatf("CONTROL write to node %0d answered %0d", node, reply[7]));
         return;
       end
-      ring_settle(node, status, value);
+      ring_settle(node, status, value, 1'b1);
       if ($realtime < start + real'(expected - 3 * margin) * clk_period)
         #(start + real'(expected - 3 * margin) * clk_period - $realtime);
       while (cycles <= expected + margin) begin
@@ -1859,6 +1870,7 @@ module xtc_tb;
       end
       if (status != ST_OK)
         fail($sformatf("coefficient write to idle tone %0d during traffic fetched %0d", tone, status));
+      check_write_fetch(node, status, read_data);
       get_cands(line, tone, list);
       foreach (list[index]) begin
         list[index].c[slot].i = value[23:12];
@@ -1924,6 +1936,7 @@ module xtc_tb;
       longint write_entry;
       int fetches = 0;
       bit settled = 1'b0;
+      bit started = 1'b0;
 
       ring_send(write_packet, write_entry);
       entries.push_back(write_entry);
@@ -1954,8 +1967,11 @@ module xtc_tb;
             ring_check_reply(write_packet, reply, first);
             if (reply[7] != ST_OK)
               fail($sformatf("coefficient write answered %0d", reply[7]));
+            started = (reply[7] == ST_OK);
           end else begin
             ring_check_reply(fetch_packet, reply, first);
+            if (started)
+              check_write_fetch(node, reply[7], {reply[3], reply[4], reply[5], reply[6]});
             if (!settled && reply[7] == ST_OK) begin
               settled = 1'b1;
               starved_done = ring_time(first + 7 + hop_of(node));
@@ -2314,6 +2330,7 @@ module xtc_tb;
       longint entry_second;
       packet_t reply;
       bit returned;
+      bit started;
       int status;
       int value;
       ring_send(make_packet(OP_WRITE, node, coef_address(line, tone, slot), first), entry_first);
@@ -2321,12 +2338,14 @@ module xtc_tb;
       ring_reply(entry_first, reply, returned);
       if (reply[7] != ST_OK)
         fail($sformatf("first of two writes answered %0d", reply[7]));
+      started = (reply[7] == ST_OK);
       ring_reply(entry_second, reply, returned);
       if (!(reply[7] inside {ST_BUSY, ST_OK}))
         fail($sformatf("second of two back-to-back writes answered %0d", reply[7]));
       if (reply[7] == ST_BUSY)
         busy_count++;
-      ring_settle(node, status, value);
+      started |= (reply[7] == ST_OK);
+      ring_settle(node, status, value, started);
       if (status != ST_OK)
         fail($sformatf("fetch after a busy write: status %0d", status));
       if (reply[7] == ST_OK)

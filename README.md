@@ -163,8 +163,7 @@ Open:
   pessimistic (antenna-1, release-3).
 - The bench cannot see the rule for a request at a tone's return edge
   (review case T1) at the ports; it reaches that edge only for a clear
-  while armed. It does not check the data bytes of a fetch that returns
-  0x03 or 0x04. See the verification notes.
+  while armed. See the verification notes.
 
 `signoff/pending` is empty. No limit misstates the requirements.
 
