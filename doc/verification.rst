@@ -250,12 +250,12 @@ Release 1.1: the error snapshot
 
 Release 1.1 keeps the testbench and model of 1.0.1 and adds the snapshot
 through ``eco/tb.patch``, which ``make eco-src`` applies with the RTL patch
-into ``build/eco/src``. The patch was written from the specification by
-someone who had not written the RTL. The model holds the snapshot state,
-the last seen tone and the rule of where a symbol starts, and it is off
-after every reset, so the nine runs of 1.0.1 keep their stimulus and checks.
+into ``build/eco/src``. The patch was written from the specification,
+independently of the RTL. The model holds the snapshot state, the last seen
+tone and the rule of where a symbol starts, and it is off after every reset,
+so the nine runs of 1.0.1 keep their stimulus and checks.
 
-The model now judges every tone at its return edge, as the specification
+The model judges every tone at its return edge, as the specification
 does, so stored errors change there rather than at acceptance, and reads of
 errors in the older runs accept only words of tones already judged. The
 edge at which a CONTROL write takes effect cannot be seen at the ports, so
@@ -390,21 +390,21 @@ with 17 cycles of latency on every tone and 14,339 cycles a symbol, in about
 build, and ``make eco-verify`` 9 min 16 s on four cores). In
 ``test=reset_core`` the core reset met node 1's clearing with 1,454 to 1,485
 words allowed. Words 0 to 1,478 read 0 (lane B up to tone 454) and the words
-from 1,479 on kept their values. The new part adds about 0.6 s to the run. They reach 100% of the lines (698) and 99.7% of the branches (306
-of 307, the ``test_mode`` bypass as before). Mutants: 29 of 30 of all kinds (bar 85%)
-and 20 of 20 of control (bar 70%). The survivor is the slicer's bit 0 in
-``x > 8191``, which no sample can show (see above). The top's ring return
-register drawn without its reset had survived a first draw, since its
-previous node also clears and both read 0 at the reset's end.
-``test=reset_ring`` now drops ``ring_rst_n`` a quarter period after a
-``ring_clk`` edge while a packet of non-zero bytes passes, at each of seven
-byte positions, and requires the ring output to read 0, frame low, just
-after the second edge, where the two-flop synchronizer asserts the reset. A
-copy of the RTL without that register's reset fails there at all seven
-positions, one cycle before its late clear. ``make eco-bench-base`` runs the
-nine runs of 1.0.1, unchanged, on release 1.1's RTL and, through sign-off's
-gate simulation, on the ECO top's netlist: 13 of 13 and 18 of 18 items
-passed.
+from 1,479 on kept their values. The runs reach 100% of the lines (698) and
+99.7% of the branches (306 of 307, the ``test_mode`` bypass as before).
+Mutants: 29 of 30 of all kinds (bar 85%) and 20 of 20 of control (bar 70%).
+The survivor is the slicer's bit 0 in ``x > 8191``, which no sample can show
+(see above). A mutant of the top's ring return register without its reset
+could survive, since its previous node also clears and both read 0 at the
+reset's end, so ``test=reset_ring`` drops ``ring_rst_n`` a quarter period
+after a ``ring_clk`` edge while a packet of non-zero bytes passes, at each
+of seven byte positions, and requires the ring output to read 0, frame low,
+just after the second edge, where the two-flop synchronizer asserts the
+reset. A copy of the RTL without that register's reset fails there at all
+seven positions, one cycle before its late clear. ``make eco-bench-base``
+runs the testbench in ``tb/``, in 1.0.1's nine runs, on release 1.1's RTL
+and, through sign-off's gate simulation, on the ECO top's netlist: 13 of 13
+and 18 of 18 items passed.
 
 The patch had to decide these points:
 
