@@ -1,15 +1,14 @@
 Design review
 =============
 
-The architecture plan was reviewed before design work by reviewers who had
-only the requirements and the plan. Each finding below is a case that failed
-on the plan as it then stood, with the fix that the plan and the
+The review findings below were raised on the architecture plan, from the
+requirements and the plan alone, before design work. Each is a case that
+failed on the plan as it then stood, with the fix that the plan and the
 specification now carry and the test or run that covers it. A second round
 (S1 to S4) came from a later reading of the plan and the requirements. A
-third round (T1 to T9) reviewed the error snapshot of release 1.1: a
-reviewer who had no part in the change got its requirements and the changed
-specification, before the RTL was written, and worked concrete cases by hand
-against them and the RTL of 1.0.1.
+third round (T1 to T9) covers the error snapshot of release 1.1. Its cases
+were worked from the snapshot's requirements and the changed specification,
+against them and the RTL of 1.0.1, before the snapshot's RTL was written.
 
 First round
 -----------
