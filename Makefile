@@ -77,8 +77,7 @@ equiv-placed: place-part $(PART_NETLIST)
 bench:
 	signoff run signoff/xtc_top.toml --only lock,design,bench --out build/so_bench
 
-# The bench's coefficient write starved by tones of its index, on a copy of the RTL
-# with four multipliers
+# Every run of the bench on a copy of the RTL with four multipliers
 CMUL4_RTL = build/cmul4/rtl
 .PHONY: bench-cmul4
 bench-cmul4:

@@ -56,8 +56,16 @@
     ],
     "inc": [],
     "plusargs": [
-      "+test=ring_starved",
-      "+test=ring"
+      "+test=workload",
+      "+test=frames",
+      "+test=short",
+      "+test=reset_core",
+      "+test=reset_both",
+      "+test=reset_ring",
+      "+test=live_regs",
+      "+test=stalls",
+      "+test=ring",
+      "+test=ring_starved"
     ]
   },
   "spec": "doc/spec.rst",

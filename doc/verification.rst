@@ -184,11 +184,10 @@ lines (668) and 99.7% of the branches (286 of 287). The branch left is the
 ``test_mode`` low. The scan shift simulation runs that path.
 
 ``make bench-cmul4`` copies the RTL to ``build/cmul4/rtl`` with
-``NUM_CMUL = 4`` and runs ``test=ring_starved`` and ``test=ring`` on the
-copy through sign-off's bench. It is one of the landing checks. All ten
-runs also pass on that copy with the simulator's seeds 1 and 2, outside the
-landing checks, with 14 cycles of latency on every tone and 8,198 cycles a
-symbol. The write times of ``test=ring_starved`` over 60 seeds, in cycles,
+``NUM_CMUL = 4`` and runs all ten runs of the bench on the copy through
+sign-off's bench. It is one of the landing checks. They pass with 14 cycles
+of latency on every tone and 8,198 cycles a symbol, and also with the
+simulator's seed 2. The write times of ``test=ring_starved`` over 60 seeds, in cycles,
 come in steps of one fetch (28 cycles):
 
 =================================================== ================== ==================

@@ -121,8 +121,8 @@ Closed: the specification, interface and review
 [doc/design_review.rst](doc/design_review.rst)); the RTL of both levels at
 full size, frozen, with the partition's outline fixed in its configuration;
 the reference model and testbench with coverage and mutants
-([doc/verification.rst](doc/verification.rst)), and its starved-write and
-ring runs with four multipliers; constraints by level and mode; synthesis,
+([doc/verification.rst](doc/verification.rst)), and all its runs with four
+multipliers; constraints by level and mode; synthesis,
 scan, floorplan, grid, clock trees, routing, GDS and abstracts of both
 levels; port buffers held at their pins through placement; active and metal
 fill with every density window in range on 1.0.1's top; flat timing, clock
@@ -176,9 +176,9 @@ OpenROAD-flow-scripts, the IHP SG13G2 kit under `$PDK_ROOT`, and the
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the landing checks, which `.ci/run` calls: the bench with coverage and mutants on 1.0.1's RTL, its starved-write and ring runs with four multipliers, the bench on release 1.1's patched RTL with coverage and mutants, the partition through placement, its equivalence, early constraint checks of both levels, floorplan check, antenna check case, DEF splice case |
+| `make ci` | the landing checks, which `.ci/run` calls: the bench with coverage and mutants on 1.0.1's RTL, all its runs with four multipliers, the bench on release 1.1's patched RTL with coverage and mutants, the partition through placement, its equivalence, early constraint checks of both levels, floorplan check, antenna check case, DEF splice case |
 | `make bench` | the testbench runs on 1.0.1's RTL |
-| `make bench-cmul4` | the testbench's runs `test=ring_starved` and `test=ring` on a copy of the RTL with `NUM_CMUL = 4` |
+| `make bench-cmul4` | every run of the testbench on a copy of the RTL with `NUM_CMUL = 4` |
 | `make eco-src` | release 1.1's sources: 1.0.1's RTL and bench with the patches of `eco/` applied, in `build/eco/src` |
 | `make eco-bench`, `make eco-verify` | the patched bench on the patched RTL, and with coverage and mutants |
 | `make eco-bench-base` | the testbench in `tb/` as it stands (1.0.1's, with records kept while a read runs), in 1.0.1's nine runs, on the patched RTL and on the ECO top's netlist |
