@@ -437,7 +437,7 @@ floating fill at these distances, setup stays at +0.324 ns and the
 broadcast at +2.59 ns (run release-3).
 
 The kit's density rules, run by sign-off on the top's GDS
-(``make signoff-density``, run density-3 on the layouts of release 1.0.1),
+(``make signoff-density``, run density-4 on the ECO top of release 1.1.1),
 give these global densities:
 
 .. list-table::
@@ -454,13 +454,13 @@ give these global densities:
      - 19.46%
    * - Metal1 to Metal3
      - 35%
-     - 36.33%, 36.03%, 37.29%
+     - 36.33%, 36.05%, 37.28%
    * - Metal4, Metal5
      - 35%
-     - 42.50%, 40.21%
+     - 42.51%, 40.21%
    * - TopMetal1, TopMetal2
      - 25%
-     - 35.00%, 36.25%
+     - 35.01%, 36.25%
 
 Every 800 um window passes on every metal. Only Activ's global minimum is
 missed: the rows are full of cells, and the cells that fill their gaps carry

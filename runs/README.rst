@@ -328,3 +328,14 @@ short record beside this table.
      - 0
      - 389,548 (part), 247,776 (top)
      - :doc:`release-5`
+   * - density-4
+     - 660b528
+     - xtc_top
+     - sign-off's density rules on the ECO top of release 1.1.1 (eco-4's layouts)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - AFil.g only; 0 windows under
+     - n/a
+     - :doc:`density-4`

@@ -47,8 +47,8 @@ are recorded in [runs/](runs/README.rst).
 | Every signal port on its own buffer | every port | 601 of 601 (top; sign-off: 0 ports meet logic without a buffer), each port's net held to its buffer, west and east buffers within 42 um of their pins | eco-4 electrical, portbuf-1, antenna-1 |
 | Timing view against flat timing, by port group | not optimistic | VIEWCHECK | eco-4, `make view-check` |
 | Antennas across partition edges, top GDS (diode counted where joined) | 0 | 0 markers | eco-4, `make antenna` |
-| Density, 800 um windows, 25% of each metal | 0 windows under | 0 (1.0.1's top GDS with the four partitions) | density-3 |
-| Density, global minima | Activ 35%, metals 35% or 25% | Activ 32.35% (chip to close), every metal met (1.0.1) | density-3 |
+| Density, 800 um windows, 25% of each metal | 0 windows under | 0 (ECO top's GDS with the four partitions) | density-4 |
+| Density, global minima | Activ 35%, metals 35% or 25% | Activ 32.35% (chip to close), every metal met | density-4 |
 | Partition size | 18,000 cells (estimate) | 21,365 after synthesis, 25,670 placed | signoff-6, eco-4 (same netlist) |
 
 ## How the top is built
@@ -125,7 +125,7 @@ the reference model and testbench with coverage and mutants
 multipliers; constraints by level and mode; synthesis,
 scan, floorplan, grid, clock trees, routing, GDS and abstracts of both
 levels; port buffers held at their pins through placement; active and metal
-fill with every density window in range on 1.0.1's top; flat timing, clock
+fill with every density window in range on the ECO top; flat timing, clock
 insertion, skew and arrival across both levels, scan shift through all ten
 chains, the four-state run and the antenna check across partition edges;
 the bus plan and the partition port budgets ([doc/plan.rst](doc/plan.rst));
@@ -145,12 +145,12 @@ Open:
   finds (188 against 187 in eco-4, and one more in every earlier ECO run).
   The goal's ceiling is 188 with that reason, and the one net is not
   explained.
-- Density: Activ's global minimum (32.35% against 35%, density-3) is left to
-  the chip's fill, since the rows are full of cells and no fill may go
-  over a cell; the top's density rules stay off in `signoff/xtc_top.toml`
-  with that reason. `make signoff-density` runs them on the ECO top
-  (`signoff/xtc_top_snapshot_density.toml`), where they have not run yet;
-  on 1.0.1's top they gave every window in range (density-3).
+- Density: Activ's global minimum (32.35% against 35%) is left to the
+  chip's fill, since the rows are full of cells and no fill may go over a
+  cell, so the top's density rules stay off in its sign-off with that
+  reason. `make signoff-density` runs them on the ECO top, where that rule
+  is the only one missed and every window is in range (density-4, on
+  eco-4's layouts).
 - Sign-off's parasitics leave all fill out. With every capacitance 50%
   higher, flat setup misses by 0.362 ns on the partition's own paths, as in
   1.0.1 (`make fill-bound`, eco-4; +0.324 ns at 20% higher). That factor is
