@@ -113,7 +113,12 @@ less exactly than a check needs.
   may still be accepted, and a demapper transfer made, at the first two edges
   that see ``rst_n`` low. Every tone in flight is then dropped. A write-back
   due within three edges of the first low edge may land or not, and both
-  words stay candidates. The same holds for stored errors.
+  words stay candidates. For stored errors the testbench is looser than
+  that rule: it takes both words as candidates for every sync tone accepted
+  9 to 22 edges before the first low edge, at either multiplier count,
+  where the rule leaves only tones accepted 12 to 15 edges before it open
+  (9 to 12 with four multipliers). An error write cut or kept a few edges
+  off around a core reset would pass unseen.
 * *Packets at a core reset.* A node sees the reset two to three ``ring_clk``
   cycles after it starts and ends, so only packets sent five cycles or more
   into a reset must get 0x03. A write sent then must leave its coefficient
