@@ -58,10 +58,10 @@ Runs
      - Symbols of one and two tones (5, 6, 5, 6), and the same tone offered again one to three frames later, from four cycles before a frame start to the frame start itself. Latency on every tone.
      - R2, S3
    * - ``test=reset_core``
-     - A core reset of 120 ns in each of 36 cycles of a ring coefficient write, with a fetch in the first ``ring_clk`` cycle after it. Resets with ``rst_n`` falling 3 ns before the edge that takes a tone. Packets sent while the core is held in reset. Steps and pilot points read 0 after a reset. 16 shortest resets after an odd number of accesses, which must not replay the last write. Background traffic throughout.
+     - A core reset of 120 ns in each of 36 cycles of a ring coefficient write, with a fetch in the first ``ring_clk`` cycle after it. Resets with ``rst_n`` falling 3 ns before the edge that takes a tone. Packets sent while the core is held in reset. Steps and pilot points read 0 after a reset. 16 shortest resets after an odd number of accesses, which must not replay the last write. Background traffic throughout. At the end, 13 sync tones of unused indices, each followed by a core reset placed so that its error write is due 6 edges before to 6 edges after the reset's first low edge, with every error word read back.
      - R3, R9, S1, S4
    * - ``test=reset_both``
-     - The same sweep and tone-edge resets with both resets together.
+     - The same sweep, tone-edge resets and sync-tone resets with both resets together.
      - R3, S1
    * - ``test=reset_ring``
      - A ring reset in each of 36 cycles of a ring write, with an access in the first cycle after it. One to six accesses ending in a coefficient write, a tone that changes the word, then a ring reset, after which the write must not come back. Steps and pilot points kept.
@@ -113,12 +113,11 @@ less exactly than a check needs.
   may still be accepted, and a demapper transfer made, at the first two edges
   that see ``rst_n`` low. Every tone in flight is then dropped. A write-back
   due within three edges of the first low edge may land or not, and both
-  words stay candidates. For stored errors the testbench is looser than
-  that rule: it takes both words as candidates for every sync tone accepted
-  9 to 22 edges before the first low edge, at either multiplier count,
-  where the rule leaves only tones accepted 12 to 15 edges before it open
-  (9 to 12 with four multipliers). An error write cut or kept a few edges
-  off around a core reset would pass unseen.
+  words stay candidates. Stored errors follow the same rule, with a sync
+  tone's error write due 15 edges after its accepting edge (12 with four
+  multipliers). Both error words are kept for tones accepted 12 to 15 edges
+  before the first low edge (9 to 12 with four multipliers). Tones accepted
+  earlier must have written their errors, and later ones must not.
 * *Packets at a core reset.* A node sees the reset two to three ``ring_clk``
   cycles after it starts and ends, so only packets sent five cycles or more
   into a reset must get 0x03. A write sent then must leave its coefficient
@@ -386,6 +385,9 @@ partition clearing restarts after a core reset ``reset_core``          node 1 ST
 partition clearing takes tones before lanes    ``reset_core``          node 1: word 1583 (lane 1 tone
                                                                        559) cleared above the kept
                                                                        word 1022 (lane 0 tone 1022)
+error write three edges late                   ``reset_core``,         stored error line 0 tone 1009
+                                               ``reset_both``          read 00000000, expected f000f000
+                                                                       (both multiplier counts)
 ============================================== ======================= ================================
 
 Results on release 1.1's RTL (``make eco-verify``): all twelve runs pass,

@@ -318,6 +318,10 @@ module xtc_tb;
       return 2 * frame + 6 + (line & 1);
     endfunction
 
+    function int error_write_offset();
+      return (frame == 14) ? 15 : 12;
+    endfunction
+
     function longint next_frame_start(longint edge_number);
       longint offset;
       if (phase_ref < 0)
@@ -510,9 +514,10 @@ module xtc_tb;
             set_cands(line, record.tone.tone, both);
           end
           if (record.tone.sync) begin
-            if (record.accept_edge + 12 > first_edge + 3) begin
+            longint error_edge = record.accept_edge + error_write_offset();
+            if (error_edge > first_edge + 3) begin
               set_errors(line, record.tone.tone, record.errors_before[line]);
-            end else if (record.accept_edge + 22 >= first_edge) begin
+            end else if (error_edge >= first_edge) begin
               sample_t both[$] = record.errors_before[line];
               for (int value = 0; value < record.errors_after[line].size(); value++)
                 both.push_back(record.errors_after[line][value]);
@@ -1216,6 +1221,23 @@ module xtc_tb;
       end
     endtask
 
+    // One sync tone whose error write falls a chosen number of edges after
+    // the first edge that sees the core reset (negative: before it)
+    task sync_tone_at_reset(bit with_ring, int tone, int offset);
+      longint first_edge;
+      offer(make_tone(tone, 1'b1));
+      first_edge = clk_edges + error_write_offset() - offset;
+      idle(0);
+      while (clk_edges < first_edge - 1)
+        @(posedge clk);
+      @(negedge clk);
+      #(clk_period / 2.0 - 3.0);
+      pulse_reset(1'b1, with_ring);
+      if (reset_first_edge != first_edge)
+        fail($sformatf("bench: core reset seen at edge %0d, placed at %0d", reset_first_edge, first_edge));
+      repeat (4 * frame) @(posedge clk);
+    endtask
+
     // One reset placed in a chosen clk cycle of a ring-to-core coefficient write
     task reset_during_write(bit core, bit ring, int cycle, int line, int tone, int slot);
       int node = (line >> 1) + 1;
@@ -1470,6 +1492,7 @@ module xtc_tb;
     task test_reset_core(bit with_ring);
       int tones[$] = '{0, 1, 2, 3, 4, 5, 6, 7};
       int sweep_tones[$];
+      int reset_tones[$];
       power_up();
       clear_all();
       set_crosstalk();
@@ -1540,6 +1563,14 @@ module xtc_tb;
       stop_traffic();
       drain();
 
+      // Sync tones with their error write around a core reset
+      phase("sync tones with their error write around a core reset");
+      for (int offset = -6; offset <= 6; offset++) begin
+        sync_tone_at_reset(with_ring, 1010 + offset, offset);
+        reset_tones.push_back(1010 + offset);
+      end
+      drain();
+
       // No write is replayed by a core reset alone
       if (!with_ring) begin
         phase("no write is replayed by a core reset alone");
@@ -1550,6 +1581,7 @@ module xtc_tb;
 
       read_coefficients(tones, 1'b1);
       read_errors(tones, 1'b1);
+      read_errors(reset_tones, 1'b1);
       foreach (sweep_tones[index])
         check_coef_word(index % 8, sweep_tones[index]);
       $display("FIGURE latency_cycles %0d", worst_latency);

@@ -164,9 +164,7 @@ Open:
   pessimistic (antenna-1, release-3).
 - The bench cannot see the rule for a request at a tone's return edge
   (review case T1) at the ports; it reaches that edge only for a clear
-  while armed. Around a core reset it accepts either error word over a
-  wider window of tones than the rule leaves open. See the verification
-  notes.
+  while armed. See the verification notes.
 
 `signoff/pending` is empty. No limit misstates the requirements.
 
