@@ -231,8 +231,11 @@ No survivor changes an output that a legal stimulus can show:
   ``x > 8191``. The bound is odd and the next value even, so the test gives
   the same answer for every sample. The same holds for bit 15 of
   ``sum + 1024`` in the lane's test ``x < -32768``, which the proof settles
-  in the partition's draw. In one landing run beside a layout sign-off the
-  proof did not finish, and the mutant counted as a survivor (27 of 30).
+  in the partition's draw. The proof does not always finish within its
+  limit, and the mutant then counts as a survivor (27 of 30). Of three
+  runs of the landing checks (``0f277af``, ``8705d6d`` and ``196f783``, the
+  last two with the same RTL and testbench), it survived in the first and
+  the last.
 * ``xtc_part``, ring writes also allowed at the SRAM offsets 0 and 1. Such a
   write is decided before the next tone is accepted, so the tone reads the
   ring's value, which the ports cannot tell from a write that finished before
