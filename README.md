@@ -19,8 +19,8 @@ the top only by the patches in `eco/`. The figures come from run eco-4:
 `make signoff` in a clean checkout of commit `9b9c0ad` with an empty build
 folder (both levels SIGNOFF PASS with `--record`, and the project's own
 checks on sign-off's netlists and parasitics of that build). The commits
-after it change no RTL, constraint or layout script, only documents and the
-testbench's checks. Release 1.1.1 is commit `5e67186`, where
+after it change no RTL, constraint or layout script, only documents, the
+testbench's checks and the runs of the four-multiplier landing check. Release 1.1.1 is commit `5e67186`, where
 the release bars of both levels passed on those layouts (release-5). Runs
 are recorded in [runs/](runs/README.rst).
 
