@@ -143,7 +143,8 @@ Open:
 
 - Sign-off counts one rerouted net more than a compare of the two DEFs
   finds (188 against 187 in eco-4, and one more in every earlier ECO run).
-  The goal's ceiling is 188 with that reason, and the one net is not
+  The compare gives 187 on the start and final DEFs that sign-off writes
+  too. The goal's ceiling is 188 with that reason, and the one net is not
   explained.
 - Density: Activ's global minimum (32.35% against 35%) is left to the
   chip's fill, since the rows are full of cells and no fill may go over a
@@ -165,6 +166,9 @@ Open:
 - The bench cannot see the rule for a request at a tone's return edge
   (review case T1) at the ports; it reaches that edge only for a clear
   while armed. See the verification notes.
+- The partition's mutant score is 27 or 28 of 30 from run to run with the
+  same RTL and testbench: the proof that settles the lane's bit-15 clamp
+  mutant does not always finish. Both pass the 85% bar.
 
 `signoff/pending` is empty. No limit misstates the requirements.
 
