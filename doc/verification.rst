@@ -412,8 +412,9 @@ just after the second edge, where the two-flop synchronizer asserts the
 reset. A copy of the RTL without that register's reset fails there at all
 seven positions, one cycle before its late clear. ``make eco-bench-base``
 runs the testbench in ``tb/``, in 1.0.1's nine runs, on release 1.1's RTL
-and, through sign-off's gate simulation, on the ECO top's netlist: 13 of 13
-and 18 of 18 items passed.
+and, through sign-off's gate simulation, on the ECO top's netlist. With the
+testbench as it stands (``011d4e9``) and eco-4's layouts, 13 of 13 and 18 of
+18 items passed (run bench-base-1).
 
 The patch had to decide these points:
 

@@ -339,3 +339,14 @@ short record beside this table.
      - AFil.g only; 0 windows under
      - n/a
      - :doc:`density-4`
+   * - bench-base-1
+     - 011d4e9
+     - xtc_top
+     - ``make eco-bench-base``: the testbench in ``tb/`` as it stands, in 1.0.1's nine runs, on release 1.1's RTL and eco-4's ECO netlist
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`bench-base-1`

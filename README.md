@@ -20,9 +20,9 @@ the top only by the patches in `eco/`. The figures come from run eco-4:
 folder (both levels SIGNOFF PASS with `--record`, and the project's own
 checks on sign-off's netlists and parasitics of that build). The commits
 after it change no RTL, constraint or layout script, only documents, the
-testbench's checks and the runs of the four-multiplier landing check. Release 1.1.1 is commit `5e67186`, where
-the release bars of both levels passed on those layouts (release-5). Runs
-are recorded in [runs/](runs/README.rst).
+testbench and the runs of the four-multiplier landing check. Release 1.1.1
+is commit `5e67186`, where the release bars of both levels passed on those
+layouts (release-5). Runs are recorded in [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -62,10 +62,10 @@ read two symbols' errors mixed with nothing to show it.
 
 The top of release 1.1 is an ECO on release 1.0.1's routed top. Since 1.0.1,
 `rtl/xtc_part.sv` (ring writes at SRAM offsets 0 and 1 with a frame of 8),
-`tb/xtc_tb.sv` (run `ring_starved`, and records kept while a read runs),
-`flow/xtc_part/config.mk` and `flow/scripts/part_outline.tcl` have changed;
-make still rebuilds the two-multiplier partition's netlist and the GDS of
-1.0.1's partition and top (the flow's `base` variant) byte for byte (eco-4).
+`tb/xtc_tb.sv`, `flow/xtc_part/config.mk` and `flow/scripts/part_outline.tcl`
+have changed; make still rebuilds the two-multiplier partition's netlist and
+the GDS of 1.0.1's partition and top (the flow's `base` variant) byte for
+byte (eco-4).
 The snapshot stands as patches in `eco/` (`eco/rtl.patch`, `eco/tb.patch`),
 which make applies to a copy under `build/eco/src`. `make pnr-top-eco`
 carries the patched RTL onto 1.0.1's routed top: the snapshot's cells and
@@ -73,10 +73,11 @@ node 0's new gates in free sites, 16 new registers on copies of nearby clock
 leaves and in scan chain 0, only the nets whose pins change routed again,
 and no cell of 1.0.1 moved, removed or resized. The partition, the pins and
 the outline do not change. Sign-off's equivalence proves the ECO netlist
-against the patched RTL synthesized again, and the bench in `tb/` passes
-1.0.1's nine runs on the patched RTL and the ECO netlist (`make
-eco-bench-base`). Every script and patch of the ECO serves the current
-layout; none is kept only for an earlier one.
+against the patched RTL synthesized again. The testbench in `tb/` as it
+stands passes 1.0.1's nine runs on the patched RTL and on eco-4's ECO
+netlist (`make eco-bench-base`, run bench-base-1 at `011d4e9`: bench 13 of
+13, gate simulation 18 of 18). Every script and patch of the ECO serves
+the current layout; none is kept only for an earlier one.
 
 To build release 1.0.1's top from this tree, `make synth-top
 pnr-top-finish` builds it, and `make signoff-base-top` signs it off alone.
@@ -185,7 +186,7 @@ OpenROAD-flow-scripts, the IHP SG13G2 kit under `$PDK_ROOT`, and the
 | `make bench-cmul4` | every run of the testbench on a copy of the RTL with `NUM_CMUL = 4` |
 | `make eco-src` | release 1.1's sources: 1.0.1's RTL and bench with the patches of `eco/` applied, in `build/eco/src` |
 | `make eco-bench`, `make eco-verify` | the patched bench on the patched RTL, and with coverage and mutants |
-| `make eco-bench-base` | the testbench in `tb/` as it stands (1.0.1's, with records kept while a read runs), in 1.0.1's nine runs, on the patched RTL and on the ECO top's netlist |
+| `make eco-bench-base` | the testbench in `tb/` as it stands, in 1.0.1's nine runs, on the patched RTL and on the ECO top's netlist |
 | `make synth-part synth-top` | synthesis of each level (1.0.1's top) |
 | `make place-part place-top` | floorplan, scan and placement of each level |
 | `make pnr-top-finish` | 1.0.1's top to GDS (the flow's `base` variant) |
