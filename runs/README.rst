@@ -342,7 +342,7 @@ short record beside this table.
    * - bench-base-1
      - 011d4e9
      - xtc_top
-     - ``make eco-bench-base``: the testbench in ``tb/`` as it stands, in 1.0.1's nine runs, on release 1.1's RTL and eco-4's ECO netlist
+     - ``make eco-bench-base``: the testbench in ``tb/`` as it stands, in 1.0.1's nine runs, on release 1.1.1's RTL and eco-4's ECO netlist
      - n/a
      - n/a
      - n/a

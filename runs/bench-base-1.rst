@@ -7,7 +7,7 @@ the testbench as it stands (last changed in ``ce6f0f2``): every fetch's
 data bytes checked, and stored errors at a core reset held to the
 write-back rule, with ``test=reset_core`` and ``test=reset_both`` ending in
 13 sync tones, each followed by a core reset placed around its error write.
-The RTL is release 1.1's (the patches of ``eco/`` applied under
+The RTL is release 1.1.1's (the patches of ``eco/`` applied under
 ``build/eco/src``). Gate simulation took the ECO top's netlist that
 sign-off exported from eco-4's routed DEF (GDS ``53eb53d4...``) and the
 patched RTL synthesized in eco-4.
